@@ -42,7 +42,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
+
+# TEST MODE INPUT
+# Case analysis holds test_mode, so repair skips its port, and the port alone drove the net to its two
+# distant loads at 2.4 ns of slew. A strong buffer at the pin takes the wire over.
+if {[$block findInst test_mode_buffer] eq "NULL"} {
+    set box [[$block findBTerm test_mode] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets test_mode] -buffer_name test_mode_buffer \
+        -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02

@@ -48,7 +48,10 @@ stage_done parasitics
 # GDS
 # The LEF paths in the flow's layer file count from the DEF's folder, so a run-time copy names them in full.
 # Blockages are left out of the GDS, so the reserved tracks stay in the database and the DEF only.
-set flow_home $::env(FLOW_HOME)
+set flow_home /opt/orfs/flow
+if {[info exists ::env(FLOW_HOME)]} {
+    set flow_home $::env(FLOW_HOME)
+}
 set handle [open $flow_home/platforms/sky130hd/sky130hd.lyt r]
 set layer_file [read $handle]
 close $handle

@@ -20,7 +20,10 @@ source [file join $root flow channel_blockages.tcl]
 # Cells take about a fifth of the core left free by the macros. At a density of 0.55 they packed
 # into the elbow and global routing overflowed on met1 and met2; 0.40 cut the overflow sevenfold
 # with the same placed slack.
-global_placement -density 0.40
+# At the default step of the density penalty the placer diverged at 18% overflow and went back to that
+# snapshot, which left the cells in dense clumps. A smaller step (max_phi_coef 1.03) reached 10% overflow
+# with 6% less wirelength, and the global router's overflow on the unrepaired netlist fell by a tenth.
+global_placement -density 0.40 -max_phi_coef 1.03
 stage_done global_placement
 
 # SCAN CHAINS AND TIES

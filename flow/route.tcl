@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
-set_thread_count 8
+# Detailed routing takes most of the run and scales with threads, global routing hardly does.
+set_thread_count [expr {$::env(ROUTE_STEP) eq "global" ? 8 : 12}]
 # A trial run keeps its databases and reports in a folder of its own.
 if {[info exists ::env(MUD_RUN_DIR)]} {
     set build_dir [file normalize $::env(MUD_RUN_DIR)]
@@ -44,16 +45,31 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment met2 0.2
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.1
-    global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+    # The router treats the trunk rule as soft: on each congested trunk net it drops the rule and starts its
+    # overflow rounds again, which ran for over an hour without an end. The trunk nets are routed globally at
+    # the default rule and get it back before detailed routing. Without it, 30 rounds left an overflow of 1,020
+    # on 3.6 million edges (661 of it at gcells of no capacity along the SRAMs and the notch), which the
+    # detailed router resolves with the real geometry.
+    set trunk_nets {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend trunk_nets [$net getName]
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
     write_db $build_dir/5_0_global_route.odb
     stage_done global_route
 
     # REPAIR ON GLOBAL ROUTES
+    # Each incremental route reran the overflow rounds over the leftover overflow: the first after repair_design
+    # had not ended in 25 minutes. The incremental routes get three rounds, and detailed routing takes the rest.
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
     repair_design
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion -congestion_iterations 3
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
     estimate_parasitics -global_routing
@@ -61,7 +77,7 @@ if {$step eq "global"} {
     # the ECO stage repairs what is left on the extracted parasitics.
     repair_timing -setup -setup_margin 0.0 -max_iterations 1500
     repair_timing -hold -hold_margin 0.03
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion -congestion_iterations 3
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
     stage_done repair
@@ -71,6 +87,15 @@ if {$step eq "global"} {
     repair_antennas $diode_master -iterations 3 -ratio_margin 10
     check_placement -verbose
     global_connect
+
+    set trunk_rule [$block findNonDefaultRule clock_trunk]
+    foreach name $trunk_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            $net setNonDefaultRule $trunk_rule
+        }
+    }
+    puts "clock_trunk: rule restored on [llength $trunk_nets] nets"
     write_db $build_dir/5_1_grt.odb
 
     # REPORTS
