@@ -319,6 +319,40 @@ The K-best reads row i of M and row i of F for the layer of code i. A row of
 the upper triangular D is spread over the banks, so the search reads up to
 LANES words per cycle through the port 1 of every bank.
 
+Lane pipeline
+~~~~~~~~~~~~~
+
+The engine issues an item four cycles ahead of its operands, which is the time
+a bank read takes through the engine's port register and the SRAM wrapper.
+From the operand cycle on, factoring and substitution run the same stages. Both
+modes register their operands in the lane before the multiplier, because the
+bank words and the job mode reach the lanes from far across the core.
+
+=====  ===============================================================
+cycle  registers of the item
+=====  ===============================================================
+n      issue; the bank read is requested
+n+4    operands: bank word, broadcast, w, the lane's column registers
+n+5    fetch registers
+n+6    eight partial products
+n+7    rounded term and the accumulator read; the accumulator is written
+n+8    pending value, waiting for its reciprocal if it needs the rsqrt unit
+n+9    scaled result, stored in the lane and queued for the bank or written
+       back as w
+=====  ===============================================================
+
+The engine holds back an item that reads a result, so that its operand cycle
+is no earlier than the cycle of that result:
+
+- Factoring, reciprocal known: the reading item issues five cycles after the
+  final item of the step, and takes the result through the lane's bypass.
+- Factoring, reciprocal from the rsqrt unit: the unit releases the reading item
+  two cycles before its done. Each lane scales with its own copy of the root,
+  which it takes in the cycle after done.
+- Substitution: w goes to the lanes through a register one stage ahead of
+  their fetch registers, so the group that needs w_t[c+1] starts six cycles
+  after the item that completes it.
+
 Cycle budget
 ~~~~~~~~~~~~
 

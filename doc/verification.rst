@@ -58,8 +58,8 @@ Results of the function checks
 ------------------------------
 
 ``signoff run signoff/mud.toml --only bench,coverage,mutants`` passes. The
-eleven runs take 12 s together. Coverage is 99.6% of lines (1889 of 1896) and
-99.1% of branches (767 of 774). The benches catch 28 of the 30 drawn mutants
+eleven runs take 12 s together. Coverage is 99.6% of lines (1893 of 1900) and
+99.1% of branches (769 of 776). The benches catch 28 of the 30 drawn mutants
 and 16 of the 20 in control logic. One more mutant in each draw is proved to
 change no output, and one in the full draw is set aside.
 

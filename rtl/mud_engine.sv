@@ -831,7 +831,7 @@ module mud_engine #(
                 root_pending <= 1'b0;
             end
             if (set_w_wait) begin
-                w_wait <= 3'd4;
+                w_wait <= 3'd5;
             end else if (w_wait != 3'd0) begin
                 w_wait <= w_wait - 3'd1;
             end
@@ -897,8 +897,9 @@ module mud_engine #(
     logic [10:0] root_input;
 
     // W BROADCAST
-    // Registered one stage ahead of the multiplier. A w value that is being scaled in this
-    // cycle is taken from the lane, so the chain from one w to the next stays at five cycles.
+    // Registered one stage ahead of the lanes' fetch registers. A w value that is being
+    // scaled in this cycle is taken from the lane, so the chain from one w to the next
+    // stays at six cycles.
     engine_item_t next_operand_item;
     logic         w_arriving;
     logic [23:0]  w_arriving_value;

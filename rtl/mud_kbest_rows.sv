@@ -118,18 +118,19 @@ module mud_kbest_rows #(
     assign coupling_v = held_v[parity];
     assign diagonal = held_diagonal[parity];
 
-    // FEEDBACK SUM
-    // base = 4 w - sum F[i][c] s[c]. The w sample starts the sum and the row words of
-    // up to four cycles are subtracted as they arrive, four banks at a time.
-    logic [1:0][18:0] held_base_re;
-    logic [1:0][18:0] held_base_im;
-    logic             sum_write;
-    logic             sum_parity;
-    logic [18:0]      start_re;
-    logic [18:0]      start_im;
-    logic [18:0]      next_re;
-    logic [18:0]      next_im;
-    logic [LANES-1:0][1:0] decision;
+    // FEEDBACK TERMS
+    // The decision of each feedback word is picked from the list as the word arrives and
+    // registered with it, because the pick and the sum do not fit one cycle together. The
+    // w sample is held back with them, so every sum is written a cycle after its words;
+    // the layer that reads it starts a period later.
+    logic [LANES-1:0][1:0]  decision;
+    logic [LANES-1:0]       term_active;
+    logic [LANES-1:0]       term_parity;
+    logic [LANES-1:0][1:0]  term_decision;
+    logic [LANES-1:0][23:0] term_data;
+    logic                   term_sample_valid;
+    logic                   term_sample_parity;
+    logic [23:0]            term_sample_data;
 
     always_comb begin
         for (int b = 0; b < LANES; b++) begin
@@ -144,19 +145,47 @@ module mud_kbest_rows #(
         end
     end
 
-    always_comb begin
-        sum_write = sample_valid;
-        sum_parity = sample_parity;
+    // The term flags have no reset. A stale sum written in the first cycle after a reset
+    // goes to a base that its w sample starts afresh before any layer reads it.
+    always_ff @(posedge clk) begin
         for (int b = 0; b < LANES; b++) begin
-            if (word_valid[b] && word_kind[b] == KIND_FEEDBACK) begin
+            term_active[b] <= word_valid[b] && word_kind[b] == KIND_FEEDBACK;
+        end
+        term_parity <= word_parity;
+        term_decision <= decision;
+        term_data <= word_data;
+        term_sample_valid <= sample_valid;
+        term_sample_parity <= sample_parity;
+        term_sample_data <= sample_data;
+    end
+
+    // FEEDBACK SUM
+    // base = 4 w - sum F[i][c] s[c]. The w sample starts the sum and the row words of
+    // up to four cycles are subtracted as they arrive, four banks at a time.
+    logic [1:0][18:0] held_base_re;
+    logic [1:0][18:0] held_base_im;
+    logic             sum_write;
+    logic             sum_parity;
+    logic [18:0]      start_re;
+    logic [18:0]      start_im;
+    logic [18:0]      next_re;
+    logic [18:0]      next_im;
+
+    always_comb begin
+        sum_write = term_sample_valid;
+        sum_parity = term_sample_parity;
+        for (int b = 0; b < LANES; b++) begin
+            if (term_active[b]) begin
                 sum_write = 1'b1;
-                sum_parity = word_parity[b];
+                sum_parity = term_parity[b];
             end
         end
     end
 
-    assign start_re = sample_valid ? {{5{sample_data[11]}}, sample_data[11:0], 2'b00} : held_base_re[sum_parity];
-    assign start_im = sample_valid ? {{5{sample_data[23]}}, sample_data[23:12], 2'b00} : held_base_im[sum_parity];
+    assign start_re = term_sample_valid ? {{5{term_sample_data[11]}}, term_sample_data[11:0], 2'b00}
+        : held_base_re[sum_parity];
+    assign start_im = term_sample_valid ? {{5{term_sample_data[23]}}, term_sample_data[23:12], 2'b00}
+        : held_base_im[sum_parity];
 
     // -(F s).re = -a F.re + b F.im and -(F s).im = -b F.re - a F.im with a, b = +-1.
     // Operands are inverted for a negative sign with the +1 counted, and summed as unsigned
@@ -175,12 +204,12 @@ module mud_kbest_rows #(
             logic        invert_a;
             logic        invert_b;
             logic        invert_c;
-            active = word_valid[b] && word_kind[b] == KIND_FEEDBACK;
-            re = active ? word_data[b][11:0] : 12'd0;
-            im = active ? word_data[b][23:12] : 12'd0;
-            invert_a = active && !decision[b][0];
-            invert_b = active && !decision[b][1];
-            invert_c = active && decision[b][1];
+            active = term_active[b];
+            re = active ? term_data[b][11:0] : 12'd0;
+            im = active ? term_data[b][23:12] : 12'd0;
+            invert_a = active && !term_decision[b][0];
+            invert_b = active && !term_decision[b][1];
+            invert_c = active && term_decision[b][1];
             sum_re = sum_re + 19'(re ^ {!invert_a, {11{invert_a}}}) + 19'(invert_a);
             sum_re = sum_re + 19'(im ^ {!invert_c, {11{invert_c}}}) + 19'(invert_c);
             sum_im = sum_im + 19'(re ^ {!invert_b, {11{invert_b}}}) + 19'(invert_b);

@@ -138,11 +138,12 @@ module mud_mac_lane #(
     end
 
     // FETCH
-    // Factoring takes its operands from registers and multiplexers, so they get a register
-    // of their own. Substitution takes them straight from the bank and the w buffer, which
-    // are both registers.
+    // Both modes register their operands here, so the mode and the far bank words are
+    // settled a cycle ahead of the multiplier. Factoring takes them from the column
+    // registers and the broadcast, substitution from its own bank word and the w buffer.
     logic [23:0] conjugate_side;
     logic [23:0] substitute_conjugate;
+    logic [10:0] root_entry;
     logic        fetch_valid;
     item_t       fetch_item;
     logic [23:0] fetch_conjugate;
@@ -151,41 +152,38 @@ module mud_mac_lane #(
     logic        fetch_init_valid;
     logic        fetch_init_conjugate;
     logic [23:0] fetch_init;
-    logic [23:0] root_entry;
 
     assign conjugate_side = operand_item.term ? broadcast : 24'd0;
     assign substitute_conjugate = operand_item.term ? bank_data : 24'd0;
+
+    // Substitution keeps the reciprocals of its own columns in column_b.
+    assign root_entry = column_b[operand_item.index][22:12];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
         end else begin
-            fetch_valid <= delay_valid[ISSUE_DELAY-1] && !substitute_mode;
+            fetch_valid <= delay_valid[ISSUE_DELAY-1];
         end
     end
 
     always_ff @(posedge clk) begin
         fetch_item <= operand_item;
-        fetch_conjugate <= conjugate_side;
-        fetch_plain <= own_operand;
-        fetch_root <= item_root;
+        if (substitute_mode) begin
+            fetch_conjugate <= substitute_conjugate;
+            fetch_plain <= w_value;
+            fetch_root <= root_entry;
+        end else begin
+            fetch_conjugate <= conjugate_side;
+            fetch_plain <= own_operand;
+            fetch_root <= item_root;
+        end
         fetch_init_valid <= init_valid;
         fetch_init_conjugate <= init_conjugate;
         fetch_init <= init_value;
     end
 
-    // Substitution keeps the reciprocals of its own columns in column_b.
-    assign root_entry = column_b[operand_item.index];
-
     // PARTIAL PRODUCTS
-    logic               multiply_in_valid;
-    item_t              multiply_in_item;
-    logic [23:0]        multiply_in_conjugate;
-    logic [23:0]        multiply_in_plain;
-    logic [10:0]        multiply_in_root;
-    logic               multiply_in_init_valid;
-    logic               multiply_in_init_conjugate;
-    logic [23:0]        multiply_in_init;
     logic signed [11:0] a_re;
     logic signed [11:0] a_im;
     logic signed [6:0]  b_re_low;
@@ -193,34 +191,12 @@ module mud_mac_lane #(
     logic signed [6:0]  b_im_low;
     logic signed [5:0]  b_im_high;
 
-    always_comb begin
-        if (substitute_mode) begin
-            multiply_in_valid = delay_valid[ISSUE_DELAY-1];
-            multiply_in_item = operand_item;
-            multiply_in_conjugate = substitute_conjugate;
-            multiply_in_plain = w_value;
-            multiply_in_root = root_entry[22:12];
-            multiply_in_init_valid = init_valid;
-            multiply_in_init_conjugate = init_conjugate;
-            multiply_in_init = init_value;
-        end else begin
-            multiply_in_valid = fetch_valid;
-            multiply_in_item = fetch_item;
-            multiply_in_conjugate = fetch_conjugate;
-            multiply_in_plain = fetch_plain;
-            multiply_in_root = fetch_root;
-            multiply_in_init_valid = fetch_init_valid;
-            multiply_in_init_conjugate = fetch_init_conjugate;
-            multiply_in_init = fetch_init;
-        end
-    end
-
-    assign a_re = multiply_in_conjugate[11:0];
-    assign a_im = multiply_in_conjugate[23:12];
-    assign b_re_low = {1'b0, multiply_in_plain[5:0]};
-    assign b_re_high = multiply_in_plain[11:6];
-    assign b_im_low = {1'b0, multiply_in_plain[17:12]};
-    assign b_im_high = multiply_in_plain[23:18];
+    assign a_re = fetch_conjugate[11:0];
+    assign a_im = fetch_conjugate[23:12];
+    assign b_re_low = {1'b0, fetch_plain[5:0]};
+    assign b_re_high = fetch_plain[11:6];
+    assign b_im_low = {1'b0, fetch_plain[17:12]};
+    assign b_im_high = fetch_plain[23:18];
 
     logic               partial_valid;
     item_t              partial_item;
@@ -243,18 +219,18 @@ module mud_mac_lane #(
         if (!rst_n) begin
             partial_valid <= 1'b0;
         end else begin
-            partial_valid <= multiply_in_valid;
+            partial_valid <= fetch_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        partial_item <= multiply_in_item;
-        partial_forward <= partial_valid && partial_item.accumulator == multiply_in_item.accumulator;
-        partial_select <= 8'd1 << multiply_in_item.accumulator;
-        partial_root <= multiply_in_root;
-        partial_init_valid <= multiply_in_init_valid;
-        partial_init_conjugate <= multiply_in_init_conjugate;
-        partial_init <= multiply_in_init;
+        partial_item <= fetch_item;
+        partial_forward <= partial_valid && partial_item.accumulator == fetch_item.accumulator;
+        partial_select <= 8'd1 << fetch_item.accumulator;
+        partial_root <= fetch_root;
+        partial_init_valid <= fetch_init_valid;
+        partial_init_conjugate <= fetch_init_conjugate;
+        partial_init <= fetch_init;
         re_re_low <= a_re * b_re_low;
         re_re_high <= a_re * b_re_high;
         im_im_low <= a_im * b_im_low;
@@ -393,10 +369,27 @@ module mud_mac_lane #(
     logic               finish;
     logic               fire;
     logic [10:0]        fire_root;
+    logic               root_ready;
+    logic [10:0]        root_copy;
+
+    // The lane scales with its own copy of the shared root, taken a cycle after the rsqrt
+    // unit has it, so the root does not cross the array in the cycle of the product. The
+    // rsqrt unit releases the next dependent item a cycle later to match.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_ready <= 1'b0;
+        end else begin
+            root_ready <= root_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        root_copy <= root;
+    end
 
     assign finish = term_valid && term_item.last;
-    assign fire = pending && (!pending_wait_root || root_valid);
-    assign fire_root = pending_wait_root ? root : pending_root;
+    assign fire = pending && (!pending_wait_root || root_ready);
+    assign fire_root = pending_wait_root ? root_copy : pending_root;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -10,8 +10,9 @@ module mud_rsqrt (
 );
 
     // SEQUENCE
-    // The root is loaded at the end of step 12. release_early comes three cycles before done,
-    // which is as early as a lane can take the scaled results through its bypass.
+    // The root is loaded at the end of step 12. release_early comes two cycles before done,
+    // which is as early as a lane can take the scaled results through its bypass: the lanes
+    // scale with a copy of the root that they take a cycle after done.
     logic       running;
     logic [3:0] step;
 
@@ -32,7 +33,7 @@ module mud_rsqrt (
         end
     end
 
-    assign release_early = running && step == 4'd9;
+    assign release_early = running && step == 4'd10;
 
     // NORMALISE
     logic [2:0]  half_shift;

@@ -29,7 +29,7 @@ Runs are numbered as in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,423 | bench workload |
+| carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.74 ns, TNS -44.6 ns (missed) | run 14 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.83 ns (missed) | run 13 |
 | hold (ff) | >= 0 | +0.05 ns | run 14 |
