@@ -10,7 +10,7 @@ the stream pins sit on the edges next to the macros that they write.
 
 Every size below is computed by the floorplan script from the synthesized
 netlist. The figures are those of the netlist with the lane registers kept apart
-(LANES = 4, run 13 in the run table) and change with the netlist until the
+(LANES = 4, with the lane register stages, run 19 in the run table) and change with the netlist until the
 outline is frozen at RTL freeze.
 
 Outline
@@ -34,14 +34,14 @@ on the site and row grid.
 =============================  ==================================
 quantity                       value
 =============================  ==================================
-cells after scan replacement   902,836 um²
+cells after scan replacement   896,929 um²
 macros                         8 × 683.10 × 416.54 = 2,276,308 um²
-L core area                    7,064,811 um²
-utilization                    45.00%
-die bounding box               3,794.08 × 2,529.60 um
-notch corner (die)             (1,897.04, 1,264.80)
-core bounding box              (10.12, 10.88) to (3,783.96, 2,518.72)
-notch corner (core)            (1,886.92, 1,253.92)
+L core area                    7,057,909 um²
+utilization                    44.96%
+die bounding box               3,790.40 × 2,529.60 um
+notch corner (die)             (1,895.20, 1,264.80)
+core bounding box              (10.12, 10.88) to (3,780.28, 2,518.72)
+notch corner (core)            (1,885.08, 1,253.92)
 =============================  ==================================
 
 The die is drawn as a six-vertex polygon (``initialize_floorplan -die_area``

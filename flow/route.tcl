@@ -63,8 +63,8 @@ if {$step eq "global"} {
     stage_done global_route
 
     # REPAIR ON GLOBAL ROUTES
-    # Each incremental route reran the overflow rounds over the leftover overflow: the first after repair_design
-    # had not ended in 25 minutes. The incremental routes get three rounds, and detailed routing takes the rest.
+    # The incremental routes get three congestion rounds. On a route left with overflow, the first incremental
+    # route after repair_design still had not ended after 25 minutes, so this stage needs a route without overflow.
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min

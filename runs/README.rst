@@ -162,3 +162,48 @@ Placement figures are with ideal clocks. ``runs/layout.png`` is drawn by
      -
      -
      - 005-wire-load-and-merged-registers.rst
+   * - 17
+     - global route of run 14 with the trunk rule off during routing, 30 rounds (diagnosis)
+     - -1.40 (global route, before repair)
+     - -113
+     - -0.13 (before repair)
+     - 1,020
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst
+   * - 18
+     - global placement variants on run 13's floorplan (diagnosis, judged by a CUGR route)
+     -
+     -
+     -
+     - relative only
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst
+   * - 19
+     - placement with the lane register stages and max_phi_coef 1.03 (scratch tree)
+     - -0.59
+     - -67
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 006-lane-stages-and-route-overflow.rst
+   * - 20
+     - route stage (global step) on run 14; stopped in the first incremental route
+     - -1.40 (global route, before repair)
+     - -113
+     -
+     - 1,020
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst
+   * - 21
+     - clock tree on run 19 (make cts)
+     - -0.83
+     - -134
+     - +0.05
+     -
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst

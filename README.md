@@ -9,19 +9,21 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 14 after the clock tree: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 21 after the clock tree: cells (orange) and SRAMs (blue) in the L core.
 
 **Status: not signed off.** The design is placed and has its clock tree, but
-there is no routed database, GDS or full sign-off run yet. Global routing of
-the clock-tree database showed that the placement estimate of the wires was
-about half the routed load, so the flow now estimates wires at the routed
-load; at that load the placed design missed 12.207 ns by 2.5 ns, because
-synthesis had merged the MAC lanes' own pipeline registers into one that
-drove all four lanes. Synthesis now keeps them apart, which took the miss to
-0.74 ns after the clock tree (run 14). At the calibrated load, global routing
-has not converged on either netlist (runs 12 and 16), so nothing is routed yet.
-RTL freeze is not declared: these results still call for changes to the
-netlist. Every open item is listed in `signoff/pending`.
+there is no routed database, GDS or full sign-off run yet. Register stages in
+the MAC lanes, on the reciprocal square root and in the K-best row stage took
+the placed miss at the routed wire load from 0.83 to 0.59 ns (run 19), within
+5% of the period. After the clock tree the worst path is the corr receiver's lookup
+of a carrier's code count in the shadow settings, in the same cycle as its row
+counter, at -0.83 ns (run 21). That is the next RTL change, so RTL freeze is
+not declared. Global routing leaves an overflow of 1,020 in
+the factor-bank block (run 17), because the north banks face their port-0 data
+pins into the strip under the notch, which the placer also fills with logic.
+With that overflow the incremental routes of the repair step do not end, so
+the floorplan of the bank block comes next. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -30,13 +32,13 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.74 ns, TNS -44.6 ns (missed) | run 14 |
-| core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.83 ns (missed) | run 13 |
-| hold (ff) | >= 0 | +0.05 ns | run 14 |
-| utilization over the L core | 45% | 45.00% | run 13 |
-| synthesized cells | about 37,000 (limits: 74,000 planned) | 127,783 (missed) | run 13 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.50 / 4.56 to 6.06 ns (missed) | run 14 |
-| global route overflow | 0 | 0 at the old wire load (runs 7, 8); not converged at the calibrated load (runs 12, 16) | runs 7, 8, 12, 16 |
+| core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.83 ns, TNS -134 ns (missed) | run 21 |
+| core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.59 ns | run 19 |
+| hold (ff) | >= 0 | +0.05 ns | run 21 |
+| utilization over the L core | 45% | 44.96% | run 19 |
+| synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.47 / 4.41 to 5.88 ns (missed) | run 21 |
+| global route overflow | 0 | 0 at the old wire load (runs 7, 8); 1,020 at the calibrated load with the trunk rule off (run 17) | runs 7, 8, 17 |
 | static IR drop | 3% per rail | not measured yet | |
 | manufacturability rules | 0 departures | rules 2 and 3: 0 on the placed database; rule 1 needs routing | |
 | bench, coverage, mutants | pass | pass (11 runs, 28/30 and 16/20 mutants) | CI |
