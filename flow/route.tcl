@@ -64,7 +64,7 @@ if {$step eq "global"} {
 
     # REPAIR ON GLOBAL ROUTES
     # The incremental routes get three congestion rounds. On a route left with overflow, the first incremental
-    # route after repair_design still had not ended after 25 minutes, so this stage needs a route without overflow.
+    # route after repair_design still had not ended after 55 minutes, so this stage needs a route without overflow.
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min

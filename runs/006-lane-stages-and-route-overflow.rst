@@ -56,6 +56,18 @@ receiver looks up the carrier's code count in the shadow settings
 and column counters and updates the row. This is the next RTL change, so RTL
 freeze is not declared.
 
+We tried that change: the receiver took a new slot's settings (code count,
+block rows, threshold, LLR scale and clip) with its pin registers, in the
+cycle that accepts the first beat. The bench stayed bit-exact and the mutant
+draw caught 28 of 30. Placed in a clean clone (run 24), however, the design
+came out at -3.26 ns (TNS -1,244 ns). Global placement converged (HPWL
+5.08e6 um), but after repair_design the engine's paths from ``step`` to the
+factor banks' address registers stood at -9.25 ns (-5.08 ns in run 19), and
+repair_timing stopped after 1,600 moves. The change itself does not touch
+those paths, so placement of this netlist is sensitive to small changes, with
+the bank address registers far from the engine. The change is kept out until
+that is understood.
+
 Placement divergence
 --------------------
 
@@ -103,22 +115,42 @@ run 14's clock-tree database), 30 rounds took 28 minutes and left::
 All of the overflow lies in the factor-bank block, and 661 of it sits on
 gcells with no capacity. These are detours over bank 1 and above the notch
 edge, out of the strip between the north banks and the notch (248 um high).
-The cause is in the floorplan. Banks 1 and 3 are mirrored (MX and R180), so
-their port-0 data pins (din0, dout0) face north into that strip, and the
-placer also fills the strip with logic. Every engine word of those two banks
-runs west through it on met1 and met3, the only horizontal layers.
+The strip is crowded for two reasons. Banks 1 and 3 are mirrored (MX and
+R180), so their port-0 data pins (din0, dout0) face north into it, and the
+placer also fills it with logic. Every engine word of those two banks runs
+west through it on met1 and met3, the only horizontal layers.
 
 The flow's route stage (run 20) now takes the rule off for global routing and
 gives it back before detailed routing. It reached the same overflow, but the
 incremental route after repair_design (212 buffers, 142 resized cells) had
-not ended after 25 minutes, once unbounded and once with three congestion
-rounds. Both runs were stopped, and no routed database exists.
+not ended after 35 minutes unbounded, nor after 55 minutes with three
+congestion rounds. Both runs were stopped, and no routed database exists.
+
+The flow's router gives a different picture of the placement alone (run 22).
+On run 18's global placement with ``-max_phi_coef 1.03``, before repair and
+the clock tree, 30 rounds ended with no overflow in 19 minutes (usage 35%,
+26%, 19% and 7% on met1 to met4, 8.28 m of wire). The same placement with a
+soft blockage keeping logic out of the strip (from x = 2,200 um east) also
+ended with none, and CUGR's overflow fell by 15% with it (79,358 against
+93,110). The floorplan and the placement alone therefore route.
+
+The global route of run 21's clock-tree database (run 23, the route stage's
+first step) overflows all the same: 30 rounds in 37 minutes left an
+overflow of 3,590 (met1 1,335, met2 1,637, met3 451, met4 167). Again it all
+lies in the bank block (x from 2,190 um east), and 2,967 of it sits on
+gcells of no capacity, in the strip, the middle channel and over banks 0 and
+1. Nearly all of the nets there are data nets (248 of 8,616 net crossings are
+clock nets). The placement routes clean before repair and the tree, so the
+overflow comes with the buffers that repair adds at the calibrated wire load
+(14,019 at placement) and with the tree, in the crowded bank block. The run
+was stopped in the repair step.
 
 Not run
 -------
 
 Detailed routing, the ECO, fill, GDS and the full sign-off run were not
-reached. The next step is the floorplan of the bank block: port-0 faces
-toward open channels rather than into the strip, and no logic in the strip.
-Each change is judged at global route, where zero overflow should also make
-the incremental routes fast.
+reached. The next step is the floorplan of the bank block, judged at global
+route after repair and the tree: port-0 faces toward open channels rather
+than into the strip, no logic in the strip, and a look at where repair puts
+its buffers there. Zero overflow should also make the incremental routes
+fast.

@@ -207,3 +207,30 @@ Placement figures are with ideal clocks. ``runs/layout.png`` is drawn by
      -
      -
      - 006-lane-stages-and-route-overflow.rst
+   * - 22
+     - global route (30 rounds) of run 18's max_phi_coef placement before repair, with and without the strip under the notch kept free of logic (diagnosis)
+     -
+     -
+     -
+     - 0 in both
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst
+   * - 23
+     - route stage (global step) on run 21; stopped in the repair step
+     -
+     -
+     -
+     - 3,590
+     -
+     -
+     - 006-lane-stages-and-route-overflow.rst
+   * - 24
+     - placement with the corr receiver's settings registered at its pins (clean clone, not landed)
+     - -3.26
+     - -1,244
+     -
+     -
+     -
+     - 896,790 at the floorplan
+     - 006-lane-stages-and-route-overflow.rst

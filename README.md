@@ -12,18 +12,23 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 The picture shows run 21 after the clock tree: cells (orange) and SRAMs (blue) in the L core.
 
 **Status: not signed off.** The design is placed and has its clock tree, but
-there is no routed database, GDS or full sign-off run yet. Register stages in
-the MAC lanes, on the reciprocal square root and in the K-best row stage took
-the placed miss at the routed wire load from 0.83 to 0.59 ns (run 19), within
-5% of the period. After the clock tree the worst path is the corr receiver's lookup
-of a carrier's code count in the shadow settings, in the same cycle as its row
-counter, at -0.83 ns (run 21). That is the next RTL change, so RTL freeze is
-not declared. Global routing leaves an overflow of 1,020 in
-the factor-bank block (run 17), because the north banks face their port-0 data
-pins into the strip under the notch, which the placer also fills with logic.
-With that overflow the incremental routes of the repair step do not end, so
-the floorplan of the bank block comes next. Every open item is listed in
-`signoff/pending`.
+there is no routed database, GDS or full sign-off run yet.
+
+- Register stages in the MAC lanes, on the reciprocal square root and in the
+  K-best row stage took the placed miss at the routed wire load from 0.83 to
+  0.59 ns (run 19), within 5% of the period.
+- After the clock tree the worst path, at -0.83 ns (run 21), is the corr
+  receiver's lookup of a carrier's code count in the shadow settings. A
+  registered lookup passed the bench, but its netlist placed at -3.26 ns
+  (run 24), so it is not in yet, and RTL freeze is not declared.
+- Global routing of the clock-tree database leaves an overflow of 3,590
+  (run 23), all of it in the factor-bank block, where the north banks face
+  their port-0 data pins into the strip under the notch. The placement alone
+  routes without overflow (run 22), so the overflow comes with repair and the
+  clock tree there. With it the incremental routes of the repair step do not
+  end, so the floorplan of the bank block comes next.
+
+Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +43,7 @@ Runs are numbered as in `runs/README.rst`.
 | utilization over the L core | 45% | 44.96% | run 19 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
 | clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.47 / 4.41 to 5.88 ns (missed) | run 21 |
-| global route overflow | 0 | 0 at the old wire load (runs 7, 8); 1,020 at the calibrated load with the trunk rule off (run 17) | runs 7, 8, 17 |
+| global route overflow | 0 | 0 at the old wire load (runs 7, 8); 3,590 at the calibrated load with the trunk rule off (run 23) | runs 7, 8, 23 |
 | static IR drop | 3% per rail | not measured yet | |
 | manufacturability rules | 0 departures | rules 2 and 3: 0 on the placed database; rule 1 needs routing | |
 | bench, coverage, mutants | pass | pass (11 runs, 28/30 and 16/20 mutants) | CI |
