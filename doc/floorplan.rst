@@ -79,36 +79,56 @@ nearest the lanes.
 ================  =====================  ============  ======================
 macro             lower left (um)        orientation   faces the channel of
 ================  =====================  ============  ======================
-mf_buffer0        (70.38, 282.88)        MX            port 0 to mf_buffer1
-mf_buffer1        (70.38, 799.68)        R0            port 0 to mf_buffer0
-sm_buffer0        (70.38, 1,316.48)      MX            port 0 to sm_buffer1
-sm_buffer1        (70.38, 1,833.28)      R0            port 0 to sm_buffer0
-factor bank 0     (2,253.54, 73.44)      R0            dout1 north
-factor bank 1     (2,253.54, 590.24)     MX            dout1 south
-factor bank 2     (3,036.92, 73.44)      MY            dout1 north, addr1 west
-factor bank 3     (3,036.92, 590.24)     R180          dout1 south, addr1 west
+mf_buffer0        (74.98, 288.32)        MX            port 0 to mf_buffer1
+mf_buffer1        (74.98, 806.48)        R0            port 0 to mf_buffer0
+sm_buffer0        (74.98, 1,323.28)      MX            port 0 to sm_buffer1
+sm_buffer1        (74.98, 1,841.44)      R0            port 0 to sm_buffer0
+factor bank 0     (2,248.48, 74.80)      R0            dout1 north
+factor bank 1     (2,248.48, 591.60)     MX            dout1 south
+factor bank 2     (3,036.92, 74.80)      MY            dout1 north, addr1 west
+factor bank 3     (3,036.92, 591.60)     R180          dout1 south, addr1 west
 ================  =====================  ============  ======================
 
 ==========================================  ==========
 channel                                     width (um)
 ==========================================  ==========
-west core edge to the buffer column         60.26
-between the four buffers (three channels)   100.26
-south and north ends of the column          272.00, 268.90
-south core edge to the bank block           62.56
+west core edge to the buffer column         64.86
+between the four buffers (three channels)   101.62, 100.26, 101.62
+south and north ends of the column          277.44, 260.74
+south core edge to the bank block           63.92
 between the bank rows                       100.26
-between the bank columns                    100.28
+between the bank columns                    105.34
 bank block to the east core edge            60.26
-bank block to the notch edge                247.14
-notch corner to the bank block (K-best)     368.46
+bank block to the notch edge                245.78
+notch corner to the bank block (K-best)     363.40
 ==========================================  ==========
 
-Macro positions are snapped to the site width (0.46 um) and the row height
-(2.72 um), rounding away from the neighbour, so no channel falls below its
-nominal width. Rows are cut 2.72 um around every macro, and rows shorter than
+Macro positions are snapped to the site width (0.46 um) in x and to the met3
+track pitch (0.68 um) in y, rounding away from the neighbour, so no channel
+falls below its nominal width. Each macro then moves further away from its
+neighbour, in the same steps, until the edges with most pins line up with the
+global router's tiles. The tiles are 6.9 um squares from the die origin. A tile
+that a macro covers for most of its height keeps no routing capacity, and
+every pin along that edge then starts in overflow. The data face (72 pins) and
+the port-0 control face (10 pins) therefore reach only 0.5 to 1.2 um into
+their tiles. Before this rule the north banks' data faces reached 6.28 um into
+theirs. The other two faces follow from the macro's size: the dout1 face
+reaches 1.44 to 1.8 um into its tile, and the port-1 control face (6 pins)
+5.98 um. Rows are cut 2.72 um around every macro, and rows shorter than
 14 um are removed, because they would hold no tap. No channel is that narrow
-at present. If global routing overflows at a channel mouth, soft placement
-blockages go there.
+at present. Soft placement blockages cover every macro with a 60 um channel
+around it, out to the core edge, so that global placement leaves the pin
+channels to the router.
+
+The strip between the north banks and the notch edge gets a placement
+blockage above that 60 um channel, as far east as the core edge. Global
+placement had put about 7,600 logic cells there (run 21), among them
+registers of lanes 1 and 3 and of the engine's write queues. Their nets ran
+west through the strip beside the port-0 data of banks 1 and 3, and global
+routing overflowed there and detoured through the notch (run 23).
+The blockage is hard during global placement and soft from then on. Repair
+buffers need it: with the strip hard, the legalizer found no site within its
+reach for 13 of them.
 
 The bank block is drawn for LANES = 4. Five or six banks do not fit under the
 notch as a two-row block, and the script stops with an error.

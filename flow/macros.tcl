@@ -16,6 +16,41 @@ proc macros_named {pattern} {
     return [lsort -dictionary $found]
 }
 
+# GLOBAL-ROUTING TILES
+# The global router's tiles are 6.9 um squares from the die origin. A tile that an SRAM covers for
+# most of its height or width keeps no routing capacity, and the pins along that edge then overflow
+# it. Each macro edge with pins is therefore moved until it reaches only gcell_reach into its tile,
+# searching away from the neighbouring macro or core edge, so that no channel gets narrower.
+proc gcell_reach {face facing} {
+    global gcell_size dbu
+    set tile [expr {round($gcell_size * $dbu)}]
+    set offset [expr {round($face * $dbu) % $tile}]
+    return [expr {($facing > 0 ? $offset : ($tile - $offset) % $tile) / double($dbu)}]
+}
+# start: lower-left coordinate on the grid; face_offset: the pin face's distance from it; facing: +1
+# when the pins face north or east, -1 when they face south or west; direction: +1 or -1.
+proc gcell_align {start grid direction face_offset facing} {
+    global gcell_reach_min gcell_reach_max
+    for {set step 0} {$step < 64} {incr step} {
+        set value [expr {$start + $direction * $step * $grid}]
+        set reach [gcell_reach [expr {$value + $face_offset}] $facing]
+        if {$reach >= $gcell_reach_min && $reach <= $gcell_reach_max} {
+            return $value
+        }
+    }
+    error "no position within 64 steps of $start puts a macro face within $gcell_reach_min to $gcell_reach_max um of a tile edge"
+}
+# Faces of the SRAM by orientation: the data face (din0, dout0, wmask0, 72 pins) is south in R0
+# and MY, and the port-0 control face (addr0, csb0, web0, clk0, 10 pins) is west in R0 and MX.
+set data_facing(R0) -1
+set data_facing(MY) -1
+set data_facing(MX) 1
+set data_facing(R180) 1
+set control_facing(R0) -1
+set control_facing(MX) -1
+set control_facing(MY) 1
+set control_facing(R180) 1
+
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
@@ -31,14 +66,16 @@ if {[llength $buffers(mf_buffer)] != 2 || [llength $buffers(sm_buffer)] != 2} {
 }
 set column_height [expr {4 * $macro_height + 3 * $channel_data}]
 set column_x [snap_up [expr {$core_x0 + $channel_min}] $site_width]
+set column_x [gcell_align $column_x $site_width 1 0.0 -1]
 set y [snap_up [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2.0}] $row_height]
 set used(mf_buffer) 0
 set used(sm_buffer) 0
 foreach role $buffer_column orient $buffer_orient {
     set name [lindex $buffers($role) $used($role)]
     incr used($role)
+    set y [gcell_align $y $pin_grid_y 1 [expr {$data_facing($orient) > 0 ? $macro_height : 0.0}] $data_facing($orient)]
     place_macro -macro_name $name -location [list $column_x $y] -orientation $orient -exact
-    set y [snap_up [expr {$y + $macro_height + $channel_data}] $row_height]
+    set y [snap_up [expr {$y + $macro_height + $channel_data}] $pin_grid_y]
 }
 
 # FACTOR BANK BLOCK
@@ -48,16 +85,24 @@ set bank_columns [expr {([llength $banks] + 1) / 2}]
 # Columns are placed from the east so that the east channel keeps its full width after snapping.
 set bank_x {}
 set x [expr {$core_x1 - $channel_min - $macro_width}]
+# Each column then moves west until its port-0 control face is aligned to the routing tiles.
 for {set column 0} {$column < $bank_columns} {incr column} {
     set x [expr {floor($x / $site_width) * $site_width}]
+    set orient $bank_orient([expr {($bank_columns - 1 - $column) % 2}],0)
+    set x [gcell_align $x $site_width -1 [expr {$control_facing($orient) > 0 ? $macro_width : 0.0}] \
+        $control_facing($orient)]
     set bank_x [linsert $bank_x 0 $x]
     set x [expr {$x - $channel_data - $macro_width}]
 }
 if {[lindex $bank_x 0] < $notch_x + $channel_min} {
     error "[llength $banks] factor banks do not fit under the notch"
 }
-set bank_y0 [snap_up [expr {$core_y0 + $channel_min}] $row_height]
-set bank_y1 [snap_up [expr {$bank_y0 + $macro_height + $channel_data}] $row_height]
+set bank_y0 [snap_up [expr {$core_y0 + $channel_min}] $pin_grid_y]
+set bank_y0 [gcell_align $bank_y0 $pin_grid_y 1 [expr {$data_facing($bank_orient(0,0)) > 0 ? $macro_height : 0.0}] \
+    $data_facing($bank_orient(0,0))]
+set bank_y1 [snap_up [expr {$bank_y0 + $macro_height + $channel_data}] $pin_grid_y]
+set bank_y1 [gcell_align $bank_y1 $pin_grid_y 1 [expr {$data_facing($bank_orient(0,1)) > 0 ? $macro_height : 0.0}] \
+    $data_facing($bank_orient(0,1))]
 if {$bank_y1 + $macro_height + $channel_min > $notch_y} {
     error "the bank block is taller than the space under the notch"
 }

@@ -24,6 +24,7 @@ source [file join $root flow channel_blockages.tcl]
 # snapshot, which left the cells in dense clumps. A smaller step (max_phi_coef 1.03) reached 10% overflow
 # with 6% less wirelength, and the global router's overflow on the unrepaired netlist fell by a tenth.
 global_placement -density 0.40 -max_phi_coef 1.03
+$strip_blockage setSoft
 stage_done global_placement
 
 # SCAN CHAINS AND TIES

@@ -49,6 +49,10 @@ set core_margin_rows 4                       ;# 10.88 um
 set channel_min 60.0                         ;# macro to macro or core edge
 set channel_data 100.0                       ;# between two macros' data faces
 set macro_halo 2.72                          ;# rows cut around every macro
+set pin_grid_y 0.68                          ;# macro y on the met3 track pitch
+set gcell_size 6.9                           ;# global-routing tile: 15 met2 pitches from the die origin
+set gcell_reach_min 0.5                      ;# a pin face reaches this far into its tile, at least
+set gcell_reach_max 1.2                      ;# and at most
 set row_min_width 14.0                       ;# shorter rows would have no tap
 set tap_distance 14.0
 set pin_file [file join $root flow mud.pins]
