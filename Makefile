@@ -31,7 +31,7 @@ INPUTS_kit := flow/kit_views.tcl $(FLOW_SETUP)
 INPUTS_synth := $(MUD_RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_SETUP) $(KIT_VIEWS)
 INPUTS_floorplan := $(BUILD_DIR)/1_synth.v $(OPENROAD_SETUP) flow/floorplan.tcl flow/scan_replace.tcl \
     flow/macros.tcl flow/pins.tcl flow/mud.pins flow/pdn.tcl flow/rule_tracks.tcl sdc/mud.sdc $(KIT_VIEWS)
-INPUTS_place := $(BUILD_DIR)/2_floorplan.odb $(OPENROAD_SETUP) flow/place.tcl flow/channel_blockages.tcl flow/scan_stitch.tcl \
+INPUTS_place := $(BUILD_DIR)/2_floorplan.odb $(OPENROAD_SETUP) flow/place.tcl flow/channel_blockages.tcl flow/anchor_registers.tcl flow/scan_stitch.tcl \
     flow/rule_padding.tcl flow/report_paths.tcl sdc/mud.sdc
 
 .PHONY: kit synth floorplan place ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
@@ -83,14 +83,16 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E '^(CHECK|FAIL|PASS)'
 
 # The case moves a macro against the core edge, turns another and puts a pin on the wrong
-# edge: the check must reject it.
+# edge: the check must reject each of the three.
 check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOG_DIR)/floorplan_bad.log 2>&1 || { tail -20 $(LOG_DIR)/floorplan_bad.log; false; }
 	if MUD_CHECK_DB=$(FLOW_BUILD)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan accepted the bad case"; false; \
 	else \
 	    grep -E '^FAIL' $(LOG_DIR)/check_floorplan_bad.log; \
-	    grep -q '^FAIL' $(LOG_DIR)/check_floorplan_bad.log; \
+	    for check in macro_channels macro_orientation pin_edges; do \
+	        grep -q "^CHECK $$check: FAIL" $(LOG_DIR)/check_floorplan_bad.log || { echo "check_floorplan missed the bad case's $$check"; exit 1; }; \
+	    done; \
 	fi
 
 clean-flow:

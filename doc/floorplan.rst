@@ -10,8 +10,8 @@ the stream pins sit on the edges next to the macros that they write.
 
 Every size below is computed by the floorplan script from the synthesized
 netlist. The figures are those of the netlist with the lane registers kept apart
-(LANES = 4, with the lane register stages, run 19 in the run table) and change with the netlist until the
-outline is frozen at RTL freeze.
+(LANES = 4, with the lane register stages, runs 19 and 37 in the run table) and change with the netlist
+until the outline is frozen at RTL freeze.
 
 Outline
 -------
@@ -79,44 +79,46 @@ nearest the lanes.
 ================  =====================  ============  ======================
 macro             lower left (um)        orientation   faces the channel of
 ================  =====================  ============  ======================
-mf_buffer0        (74.98, 288.32)        MX            port 0 to mf_buffer1
-mf_buffer1        (74.98, 806.48)        R0            port 0 to mf_buffer0
-sm_buffer0        (74.98, 1,323.28)      MX            port 0 to sm_buffer1
-sm_buffer1        (74.98, 1,841.44)      R0            port 0 to sm_buffer0
-factor bank 0     (2,248.48, 74.80)      R0            dout1 north
-factor bank 1     (2,248.48, 591.60)     MX            dout1 south
-factor bank 2     (3,036.92, 74.80)      MY            dout1 north, addr1 west
-factor bank 3     (3,036.92, 591.60)     R180          dout1 south, addr1 west
+mf_buffer0        (75.44, 322.32)        MX            port 0 to mf_buffer1
+mf_buffer1        (75.44, 839.80)        R0            port 0 to mf_buffer0
+sm_buffer0        (75.44, 1,398.76)      MX            port 0 to sm_buffer1
+sm_buffer1        (75.44, 1,916.24)      R0            port 0 to sm_buffer0
+factor bank 0     (2,248.94, 87.72)      R0            dout1 north
+factor bank 1     (2,248.94, 605.20)     MX            dout1 south
+factor bank 2     (3,036.46, 87.72)      MY            dout1 north, addr1 west
+factor bank 3     (3,036.46, 605.20)     R180          dout1 south, addr1 west
 ================  =====================  ============  ======================
 
 ==========================================  ==========
 channel                                     width (um)
 ==========================================  ==========
-west core edge to the buffer column         64.86
-between the four buffers (three channels)   101.62, 100.26, 101.62
-south and north ends of the column          277.44, 260.74
-south core edge to the bank block           63.92
-between the bank rows                       100.26
-between the bank columns                    105.34
-bank block to the east core edge            60.26
-bank block to the notch edge                245.78
-notch corner to the bank block (K-best)     363.40
+west core edge to the buffer column         65.32
+between the four buffers (three channels)   100.94, 142.42, 100.94
+south and north ends of the column          311.44, 185.94
+south core edge to the bank block           76.84
+between the bank rows                       100.94
+between the bank columns                    104.42
+bank block to the east core edge            60.72
+bank block to the notch edge                232.18
+notch corner to the bank block (K-best)     363.86
 ==========================================  ==========
 
 Macro positions are snapped to the site width (0.46 um) in x and to the met3
 track pitch (0.68 um) in y, rounding away from the neighbour, so no channel
 falls below its nominal width. Each macro then moves further away from its
-neighbour, in the same steps, until the edges with most pins line up with the
-global router's tiles. The tiles are 6.9 um squares from the die origin. A tile
-that a macro covers for most of its height keeps no routing capacity, and
-every pin along that edge then starts in overflow. The data face (72 pins) and
-the port-0 control face (10 pins) therefore reach only 0.5 to 1.2 um into
-their tiles. Before this rule the north banks' data faces reached 6.28 um into
-theirs. The other two faces follow from the macro's size: the dout1 face
-reaches 1.44 to 1.8 um into its tile, and the port-1 control face (6 pins)
-5.98 um. Rows are cut 2.72 um around every macro, and rows shorter than
-14 um are removed, because they would hold no tap. No channel is that narrow
-at present. Soft placement blockages cover every macro with a 60 um channel
+neighbour, in the same steps, until its faces sit right on the global
+router's tiles. The tiles are 6.9 um squares from the die origin. The SRAM's
+obstruction stops 0.62 um inside its outline on every layer, and its pins
+reach 1.06 um in from the edge. Where the obstruction enters a tile, that tile
+keeps almost no capacity toward the tile above it, and nets that leave a
+north face northward overflow there (runs 28 and 31, with the north faces
+0.74 to 1.44 um into their tiles). Every north face is therefore placed 0.54
+to 0.61 um into its tile: the obstruction stays in the tile below and the
+pins' centres lie in the tile itself. South faces did not overflow at 1.1
+and 1.8 um and need no rule. In x the port-0 control face (10 pins) reaches
+0.4 to 0.9 um into its tile.
+
+Soft placement blockages cover every macro with a 60 um channel
 around it, out to the core edge, so that global placement leaves the pin
 channels to the router.
 
@@ -129,6 +131,13 @@ routing overflowed there and detoured through the notch (run 23).
 The blockage is hard during global placement and soft from then on. Repair
 buffers need it: with the strip hard, the legalizer found no site within its
 reach for 13 of them.
+
+After global placement the place stage moves each of the engine's 36
+``engine_bank_address`` registers onto the cell that drives its D pin. Those
+registers feed only the banks' own address registers, so placement driven by
+wirelength left them anywhere between the engine and the banks, far from
+their deep address logic (run records, "Routing tiles at the SRAM faces",
+section Registers between distant points).
 
 The bank block is drawn for LANES = 4. Five or six banks do not fit under the
 notch as a two-row block, and the script stops with an error.
@@ -250,4 +259,7 @@ database and the flow settings, and fails unless:
 
 ``make check-floorplan-bad`` moves a factor bank flush with the east core
 edge, turns an input buffer and puts a stream pin on the south edge, and
-passes only when the check rejects that database.
+passes only when the check rejects each of the three (macro channels,
+orientations and pin edges). Until run 37 the case picked the first cell
+whose name matched, which was a register inside the bank and buffer modules,
+so only the pin error reached the check. The case now picks the macros.

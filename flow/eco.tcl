@@ -104,8 +104,8 @@ stage_done repair
 # DETAILED ROUTE
 # Even a small change costs a full pass of the detailed router, so it runs only when a net changed.
 if {$touched > 0} {
-    set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers 1] -droute_end_iter 64 -verbose 1]
+    set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
     detailed_route {*}$route_args
 
     # Rerouted long nets can break the antenna rule again.

@@ -17,10 +17,15 @@ proc macros_named {pattern} {
 }
 
 # GLOBAL-ROUTING TILES
-# The global router's tiles are 6.9 um squares from the die origin. A tile that an SRAM covers for
-# most of its height or width keeps no routing capacity, and the pins along that edge then overflow
-# it. Each macro edge with pins is therefore moved until it reaches only gcell_reach into its tile,
-# searching away from the neighbouring macro or core edge, so that no channel gets narrower.
+# The global router's tiles are 6.9 um squares from the die origin. The SRAM's obstruction stops 0.62 um
+# inside its outline on every layer, and its pins reach 1.06 um in from the edge. Where the obstruction
+# enters a tile, that tile keeps almost no capacity toward the tile above it: with the north faces
+# 0.74 to 1.44 um into their tiles, the nets that leave the south banks' and two input buffers' north
+# faces northward overflowed there (62 of 78 overflow, run 29). A north face 0.54 to 0.61 um into its
+# tile keeps the obstruction in the tile below and the pins' centres in the tile itself. Each macro
+# therefore moves north until its north face lies in that band, so that no channel below it gets
+# narrower. In x the port-0 control face is moved west or east by whole sites until it reaches 0.4 to
+# 0.9 um into its tile.
 proc gcell_reach {face facing} {
     global gcell_size dbu
     set tile [expr {round($gcell_size * $dbu)}]
@@ -29,23 +34,18 @@ proc gcell_reach {face facing} {
 }
 # start: lower-left coordinate on the grid; face_offset: the pin face's distance from it; facing: +1
 # when the pins face north or east, -1 when they face south or west; direction: +1 or -1.
-proc gcell_align {start grid direction face_offset facing} {
-    global gcell_reach_min gcell_reach_max
-    for {set step 0} {$step < 64} {incr step} {
+proc gcell_align {start grid direction face_offset facing bounds} {
+    lassign $bounds low high
+    for {set step 0} {$step < 200} {incr step} {
         set value [expr {$start + $direction * $step * $grid}]
         set reach [gcell_reach [expr {$value + $face_offset}] $facing]
-        if {$reach >= $gcell_reach_min && $reach <= $gcell_reach_max} {
+        if {$reach >= $low && $reach <= $high} {
             return $value
         }
     }
-    error "no position within 64 steps of $start puts a macro face within $gcell_reach_min to $gcell_reach_max um of a tile edge"
+    error "no position within 200 steps of $start puts a macro face $low to $high um into its tile"
 }
-# Faces of the SRAM by orientation: the data face (din0, dout0, wmask0, 72 pins) is south in R0
-# and MY, and the port-0 control face (addr0, csb0, web0, clk0, 10 pins) is west in R0 and MX.
-set data_facing(R0) -1
-set data_facing(MY) -1
-set data_facing(MX) 1
-set data_facing(R180) 1
+# The port-0 control face of the SRAM (addr0, csb0, web0, clk0, 10 pins) is west in R0 and MX.
 set control_facing(R0) -1
 set control_facing(MX) -1
 set control_facing(MY) 1
@@ -66,14 +66,14 @@ if {[llength $buffers(mf_buffer)] != 2 || [llength $buffers(sm_buffer)] != 2} {
 }
 set column_height [expr {4 * $macro_height + 3 * $channel_data}]
 set column_x [snap_up [expr {$core_x0 + $channel_min}] $site_width]
-set column_x [gcell_align $column_x $site_width 1 0.0 -1]
+set column_x [gcell_align $column_x $site_width 1 0.0 -1 $gcell_reach_x]
 set y [snap_up [expr {$core_y0 + ($core_y1 - $core_y0 - $column_height) / 2.0}] $row_height]
 set used(mf_buffer) 0
 set used(sm_buffer) 0
 foreach role $buffer_column orient $buffer_orient {
     set name [lindex $buffers($role) $used($role)]
     incr used($role)
-    set y [gcell_align $y $pin_grid_y 1 [expr {$data_facing($orient) > 0 ? $macro_height : 0.0}] $data_facing($orient)]
+    set y [gcell_align $y $pin_grid_y 1 $macro_height 1 $gcell_reach_y]
     place_macro -macro_name $name -location [list $column_x $y] -orientation $orient -exact
     set y [snap_up [expr {$y + $macro_height + $channel_data}] $pin_grid_y]
 }
@@ -90,7 +90,7 @@ for {set column 0} {$column < $bank_columns} {incr column} {
     set x [expr {floor($x / $site_width) * $site_width}]
     set orient $bank_orient([expr {($bank_columns - 1 - $column) % 2}],0)
     set x [gcell_align $x $site_width -1 [expr {$control_facing($orient) > 0 ? $macro_width : 0.0}] \
-        $control_facing($orient)]
+        $control_facing($orient) $gcell_reach_x]
     set bank_x [linsert $bank_x 0 $x]
     set x [expr {$x - $channel_data - $macro_width}]
 }
@@ -98,11 +98,9 @@ if {[lindex $bank_x 0] < $notch_x + $channel_min} {
     error "[llength $banks] factor banks do not fit under the notch"
 }
 set bank_y0 [snap_up [expr {$core_y0 + $channel_min}] $pin_grid_y]
-set bank_y0 [gcell_align $bank_y0 $pin_grid_y 1 [expr {$data_facing($bank_orient(0,0)) > 0 ? $macro_height : 0.0}] \
-    $data_facing($bank_orient(0,0))]
+set bank_y0 [gcell_align $bank_y0 $pin_grid_y 1 $macro_height 1 $gcell_reach_y]
 set bank_y1 [snap_up [expr {$bank_y0 + $macro_height + $channel_data}] $pin_grid_y]
-set bank_y1 [gcell_align $bank_y1 $pin_grid_y 1 [expr {$data_facing($bank_orient(0,1)) > 0 ? $macro_height : 0.0}] \
-    $data_facing($bank_orient(0,1))]
+set bank_y1 [gcell_align $bank_y1 $pin_grid_y 1 $macro_height 1 $gcell_reach_y]
 if {$bank_y1 + $macro_height + $channel_min > $notch_y} {
     error "the bank block is taller than the space under the notch"
 }

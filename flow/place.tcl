@@ -25,6 +25,7 @@ source [file join $root flow channel_blockages.tcl]
 # with 6% less wirelength, and the global router's overflow on the unrepaired netlist fell by a tenth.
 global_placement -density 0.40 -max_phi_coef 1.03
 $strip_blockage setSoft
+source [file join $root flow anchor_registers.tcl]
 stage_done global_placement
 
 # SCAN CHAINS AND TIES

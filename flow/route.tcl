@@ -85,6 +85,11 @@ if {$step eq "global"} {
     # ANTENNAS
     # The SRAM inputs carry a gate area in the run-time LEF only, so the diodes cover their nets too.
     repair_antennas $diode_master -iterations 3 -ratio_margin 10
+    # The diodes are placed beside the gates they protect without regard to the rule padding (run 37:
+    # a diode against a padded register failed check_placement), so they are legalized again.
+    global_route -start_incremental -allow_congestion -congestion_iterations 3
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
     check_placement -verbose
     global_connect
 
@@ -109,8 +114,8 @@ if {$step eq "global"} {
     stage_done grt
 } else {
     # DETAILED ROUTE
-    set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers 1] -droute_end_iter 64 -verbose 1]
+    set route_args [list -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
+    # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
     detailed_route {*}$route_args
     stage_done detailed_route
 

@@ -51,8 +51,8 @@ set channel_data 100.0                       ;# between two macros' data faces
 set macro_halo 2.72                          ;# rows cut around every macro
 set pin_grid_y 0.68                          ;# macro y on the met3 track pitch
 set gcell_size 6.9                           ;# global-routing tile: 15 met2 pitches from the die origin
-set gcell_reach_min 0.5                      ;# a pin face reaches this far into its tile, at least
-set gcell_reach_max 1.2                      ;# and at most
+set gcell_reach_y {0.54 0.61}                ;# a macro's north face reaches this far into its tile
+set gcell_reach_x {0.4 0.9}                  ;# a port-0 control face, in x
 set row_min_width 14.0                       ;# shorter rows would have no tap
 set tap_distance 14.0
 set pin_file [file join $root flow mud.pins]

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full design (LANES = 4). Timing is at
 ss_100C_1v60 with 5% OCV and 0.37 ns setup uncertainty, hold at ff_n40C_1v95.
 Placement figures are with ideal clocks. ``runs/layout.png`` is drawn by
-``make picture`` from the database named in the last row that has one.
+``make picture``; the README names the run that it shows. Runs marked (copy)
+ran in a copy of the repository with the change named, which is not in the
+flow unless a later row carries it.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,147 @@ Placement figures are with ideal clocks. ``runs/layout.png`` is drawn by
      -
      - 896,790 at the floorplan
      - 006-lane-stages-and-route-overflow.rst
+   * - 25
+     - placement: SRAM data and control faces on the routing tiles, strip under the notch blocked in global placement (reproduced by CI)
+     - -0.17
+     - -0.75
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 26
+     - placement of run 25 with the corr receiver fix (copy, not landed)
+     - -0.76
+     - -57.93
+     -
+     -
+     -
+     - 896,790 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 27
+     - clock tree on run 25 (the same with -balance_levels)
+     - -0.16
+     - -1.34
+     - +0.05
+     -
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 28
+     - route stage (global step) on run 27; incremental route stopped with GRT-0232
+     - -0.13 on global routes
+     -
+     - +0.02
+     - 112
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 29
+     - placement: north faces 0.4 to 0.9 um into their tiles (copy)
+     - -0.17
+     - -0.99
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 30
+     - clock tree on run 29 (copy)
+     - -0.11
+     - -0.36
+     - +0.05
+     -
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 31
+     - route stage (global step) on run 30; incremental route stopped with GRT-0232 (copy)
+     - -0.25 on global routes
+     -
+     - +0.01
+     - 78
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 32
+     - placement of run 29 with the bank address registers moved onto their drivers (copy)
+     - -0.15
+     - -0.59
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 33
+     - clock tree on run 32 (copy)
+     - -0.27
+     - -1.50
+     - +0.05
+     -
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 34
+     - route stage (global step) on run 33; stopped after the global route (copy)
+     - -1.01 on global routes
+     -
+     - -0.03
+     - 80
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 35
+     - placement: north faces 0.54 to 0.61 um into their tiles, with the bank address registers of run 32
+     - -0.32
+     - -35.61
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 36
+     - clock tree on run 35
+     - -0.24
+     - -0.64
+     - +0.05
+     -
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 37
+     - route stage (global step) on run 36: repair, antennas, 5_1_grt.odb
+     - -0.02
+     - -0.02
+     - +0.03
+     - 0
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 38
+     - placement of run 35 with the SRAM read registers moved onto their pins as well (copy, not landed)
+     - -0.30
+     - -3.10
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 007-routing-tiles-and-strip.rst
+   * - 39
+     - clock tree on run 38 (copy)
+     - -0.41
+     - -33.69
+     - +0.05
+     -
+     -
+     -
+     - 007-routing-tiles-and-strip.rst
+   * - 40
+     - route stage (global step) on run 39 (copy)
+     - -0.11
+     - -0.49
+     - +0.04
+     - 0
+     -
+     -
+     - 007-routing-tiles-and-strip.rst

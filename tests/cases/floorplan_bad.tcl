@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # One factor bank flush with the east core edge.
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
-    if {[string match *factor_bank* [$inst getName]] && [$inst getOrient] eq "MY"} {
+    if {[[$inst getMaster] isBlock] && [string match *factor_bank* [$inst getName]] && [$inst getOrient] eq "MY"} {
         set box [$inst getBBox]
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {[$core xMax] - ([$box xMax] - [$box xMin])}] [$box yMin]
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 
 # One input buffer turned so that its write port faces away from its pair.
 foreach inst [$block getInsts] {
-    if {[string match *sm_buffer* [$inst getName]] && [$inst getOrient] eq "MX"} {
+    if {[[$inst getMaster] isBlock] && [string match *sm_buffer* [$inst getName]] && [$inst getOrient] eq "MX"} {
         set box [$inst getBBox]
         $inst setPlacementStatus PLACED
         $inst setOrient R0

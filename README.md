@@ -9,24 +9,27 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 21 after the clock tree: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 37 after global routing: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The design is placed and has its clock tree, but
-there is no routed database, GDS or full sign-off run yet.
+**Status: not signed off.** The design is placed, has its clock tree and is
+routed globally without overflow, but there is no detailed route, GDS or
+full sign-off run yet.
 
-- Register stages in the MAC lanes, on the reciprocal square root and in the
-  K-best row stage took the placed miss at the routed wire load from 0.83 to
-  0.59 ns (run 19), within 5% of the period.
-- After the clock tree the worst path, at -0.83 ns (run 21), is the corr
-  receiver's lookup of a carrier's code count in the shadow settings. A
-  registered lookup passed the bench, but its netlist placed at -3.26 ns
-  (run 24), so it is not in yet, and RTL freeze is not declared.
-- Global routing of the clock-tree database leaves an overflow of 3,590
-  (run 23), all of it in the factor-bank block, where the north banks face
-  their port-0 data pins into the strip under the notch. The placement alone
-  routes without overflow (run 22), so the overflow comes with repair and the
-  clock tree there. With it the incremental routes of the repair step do not
-  end, so the floorplan of the bank block comes next.
+- Global routing ends with no overflow (run 37; 3,590 in run 23). Two
+  floorplan rules did it: every SRAM's north face lies 0.54 to 0.61 um into
+  its 6.9 um routing tile, so that the macro's obstruction stays in the tile
+  below, and the strip between the north banks and the notch is kept free of
+  logic in global placement. The route stage's repair and antenna steps then
+  took 6 minutes instead of failing after 25 to 38 minutes (runs 28, 31).
+- The engine's bank address registers are moved onto their driving logic
+  after global placement. Their position along the line to the banks had
+  made placement swing between -0.17 and -3.26 ns with small netlist changes.
+- On global routes after repair, setup is -0.02 ns (TNS -0.02 ns) and hold
+  +0.03 ns; clk insertion is 4.03 to 4.92 ns and skew 0.89 ns, against 3.5
+  and 0.6 ns (run 37).
+- Detailed routing of run 37 was started and had not ended when this was
+  written (run 41). The corr receiver change is still out, and RTL freeze is
+  not declared.
 
 Every open item is listed in `signoff/pending`.
 
@@ -37,13 +40,14 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.83 ns, TNS -134 ns (missed) | run 21 |
-| core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.59 ns | run 19 |
-| hold (ff) | >= 0 | +0.05 ns | run 21 |
-| utilization over the L core | 45% | 44.96% | run 19 |
+| core clock, on global routes (ss) | 12.207 ns, WNS >= 0 | WNS -0.02 ns, TNS -0.02 ns (missed) | run 37 |
+| core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
+| core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
+| hold (ff) | >= 0 | +0.03 ns on global routes | run 37 |
+| utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.47 / 4.41 to 5.88 ns (missed) | run 21 |
-| global route overflow | 0 | 0 at the old wire load (runs 7, 8); 3,590 at the calibrated load with the trunk rule off (run 23) | runs 7, 8, 23 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.89 / 4.03 to 4.92 ns on global routes (missed) | run 37 |
+| global route overflow | 0 | 0 | run 37 |
 | static IR drop | 3% per rail | not measured yet | |
 | manufacturability rules | 0 departures | rules 2 and 3: 0 on the placed database; rule 1 needs routing | |
 | bench, coverage, mutants | pass | pass (11 runs, 28/30 and 16/20 mutants) | CI |
