@@ -160,8 +160,27 @@ The corr receiver change (run 26, as in run 24) is not in. Its placement
 came out worse again, and its own path was not the worst after the clock
 tree in runs 27, 30 and 33.
 
+Detailed route of run 37 (run 41)
+---------------------------------
+
+On 12 threads the detailed router's first pass took 20 minutes and left
+134,254 violations, and the second pass 25 minutes and 102,504. It used
+7.4 GB. After the first pass, met1 carried 3.39 m of the 7.15 m of wire, and
+nearly every violation was on met1::
+
+   Viol/Layer        mcon    met1   met2   met3   met4
+   Cut Spacing        199       0      0      0      0
+   Metal Spacing        0   17965   2263   1589    179
+   Recheck              0    7279   2670    955    270
+   Short               30   87158   9259   4096    116
+
+A fall of a quarter a pass does not converge in the session, so the run was
+stopped in its third pass. The global route left met1 at 40.5% use with an
+adjustment of 0.2. Next is a higher met1 adjustment in the global step,
+judged by the first passes of the detailed router.
+
 Not run
 -------
 
-Detailed routing, the ECO, fill, GDS and the full sign-off run were not
-reached.
+The rest of detailed routing, the ECO, fill, GDS and the full sign-off run
+were not reached.

@@ -380,3 +380,12 @@ flow unless a later row carries it.
      -
      -
      - 007-routing-tiles-and-strip.rst
+   * - 41
+     - detailed route of run 37, stopped in its third pass
+     -
+     -
+     -
+     -
+     - 102,504 after two passes
+     -
+     - 007-routing-tiles-and-strip.rst

@@ -27,9 +27,12 @@ full sign-off run yet.
 - On global routes after repair, setup is -0.02 ns (TNS -0.02 ns) and hold
   +0.03 ns; clk insertion is 4.03 to 4.92 ns and skew 0.89 ns, against 3.5
   and 0.6 ns (run 37).
-- Detailed routing of run 37 was started and had not ended when this was
-  written (run 41). The corr receiver change is still out, and RTL freeze is
-  not declared.
+- Detailed routing of run 37 (run 41) left 134,254 violations after its
+  first pass (20 minutes) and 102,504 after the second (25 minutes), nearly
+  all shorts and spacing on met1. At that rate it would not have converged,
+  and it was stopped. The met1 load of the global route is the next thing to
+  change. The corr receiver change is still out, and RTL freeze is not
+  declared.
 
 Every open item is listed in `signoff/pending`.
 
