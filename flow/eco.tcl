@@ -44,6 +44,11 @@ foreach net [$block getNets] {
 # REPAIR
 global_route -start_incremental -allow_congestion
 
+# ANTENNAS
+# The route stage leaves the nets still over the antenna ratio to this stage, so that their diodes are
+# legalized and routed with the repair's cells in one pass of the detailed router.
+repair_antennas $diode_master -iterations 1 -ratio_margin 10
+
 # TEST MODE INPUT
 # Case analysis holds test_mode, so repair skips its port, and the port alone drove the net to its two
 # distant loads at 2.4 ns of slew. A strong buffer at the pin takes the wire over.
@@ -58,20 +63,10 @@ repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
 
-# Every unchanged cell is locked meanwhile, so that only new and resized cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
-            && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# The placer may move unchanged cells as well. With them locked, new and resized cells were legalized
+# against padded registers as if these had no padding, and 441 cells failed the padding check (a trial
+# on run 44's database). Nets of moved cells are routed again below like those of new ones.
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires, so that the router takes them up again.
@@ -108,9 +103,10 @@ if {$touched > 0} {
     # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
     detailed_route {*}$route_args
 
-    # Rerouted long nets can break the antenna rule again.
+    # Rerouted long nets can break the antenna rule again. Each round costs another run of the detailed
+    # router, so the stage allows one.
     set round 0
-    while {[check_antennas] > 0 && $round < 3} {
+    while {[check_antennas] > 0 && $round < 1} {
         repair_antennas $diode_master -iterations 1 -ratio_margin 10
         detailed_route {*}$route_args
         incr round

@@ -37,54 +37,48 @@ proc report_timing_summary {summary} {
 }
 
 if {$step eq "global"} {
-    # GLOBAL ROUTE
-    # The reserved met4 tracks and the straps are obstructions, so their capacity is already gone, and
-    # met3 is the only free horizontal layer above met1. Higher adjustments (met1 0.5, the rest 0.2 to 0.3)
-    # left three times the overflow, mostly over the SRAMs, and the router did not clear it in 20 rounds.
-    set_global_routing_layer_adjustment met1 0.2
-    set_global_routing_layer_adjustment met2 0.2
+    # LAYER ADJUSTMENTS
+    # The global router counts met1 as free wherever the rails leave it, but the flops and wide buffers have
+    # met1 of their own. At 0.2 on met1 it carried 3.39 of 7.15 m of wire, and the detailed router's first pass
+    # left 134,254 violations, 87,158 of them met1 shorts; its second pass left 102,504 (run 41). At 0.5 on met1
+    # and 0.35 on met2 the first pass left 70,223 and the route was clean after 25 passes (run 44). Higher
+    # values (met1 0.6, met2 0.45, met3 0.2, met4 0.15) left 10,353 overflow after 30 rounds (run 42).
+    set_global_routing_layer_adjustment met1 0.5
+    set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.1
 
     # The router treats the trunk rule as soft: on each congested trunk net it drops the rule and starts its
     # overflow rounds again, which ran for over an hour without an end. The trunk nets are routed globally at
-    # the default rule and get it back before detailed routing. Without it, 30 rounds left an overflow of 1,020
-    # on 3.6 million edges (661 of it at gcells of no capacity along the SRAMs and the notch), which the
-    # detailed router resolves with the real geometry.
+    # the default rule and get it back before detailed routing.
     set trunk_nets {}
+    set clock_nets {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
             lappend trunk_nets [$net getName]
             $net setNonDefaultRule NULL
         }
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        }
     }
+
+    # No repair in this stage. On routes without overflow rounds the incremental route after repair_design
+    # sat in its search for nets near the overflow for over 30 minutes (run 45); on routes after the rounds the
+    # clock trunks are detoured (run 43), and repair would answer a clk skew of 2.17 ns with hold buffers
+    # that the final clock routes (below) don't need. The tree stage repairs on placement estimates, and the
+    # ECO stage repairs on the extracted parasitics of the routed database.
+
+    # GLOBAL ROUTE
     global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
     write_db $build_dir/5_0_global_route.odb
     stage_done global_route
 
-    # REPAIR ON GLOBAL ROUTES
-    # The incremental routes get three congestion rounds. On a route left with overflow, the first incremental
-    # route after repair_design still had not ended after 55 minutes, so this stage needs a route without overflow.
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
-    repair_design
-    global_route -start_incremental -allow_congestion -congestion_iterations 3
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
-    estimate_parasitics -global_routing
-    # Without a bound, repair on global routes made no progress in 25 minutes at 2,145 failing endpoints;
-    # the ECO stage repairs what is left on the extracted parasitics.
-    repair_timing -setup -setup_margin 0.0 -max_iterations 1500
-    repair_timing -hold -hold_margin 0.03
-    global_route -start_incremental -allow_congestion -congestion_iterations 3
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
-    stage_done repair
-
     # ANTENNAS
     # The SRAM inputs carry a gate area in the run-time LEF only, so the diodes cover their nets too.
-    repair_antennas $diode_master -iterations 3 -ratio_margin 10
+    # Every net still over the ratio after detailed routing costs another full pass of the detailed router
+    # (after a repair of 968 nets, the first pass left 34,392 violations, run 44), so the margin is wide here.
+    repair_antennas $diode_master -iterations 5 -ratio_margin 30
     # The diodes are placed beside the gates they protect without regard to the rule padding (run 37:
     # a diode against a padded register failed check_placement), so they are legalized again.
     global_route -start_incremental -allow_congestion -congestion_iterations 3
@@ -92,6 +86,16 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
     check_placement -verbose
     global_connect
+
+    # CLOCK NETS
+    # The overflow rounds rip up whatever crosses a full tile, the clock trunks too: clknet_0_clk_regs grew from
+    # about 1 mm of guides to 6.5 mm (run 43). The clock nets alone are routed again, which replaces their guides
+    # and leaves those of the other nets as they are; the detailed router fits them with the real geometry.
+    foreach net $clock_nets {
+        grt::add_net_to_route $net
+    }
+    global_route -allow_congestion
+    puts "clock nets: [llength $clock_nets] routed again on their own"
 
     set trunk_rule [$block findNonDefaultRule clock_trunk]
     foreach name $trunk_nets {
@@ -104,7 +108,9 @@ if {$step eq "global"} {
     write_db $build_dir/5_1_grt.odb
 
     # REPORTS
-    estimate_parasitics -global_routing
+    # The router now holds the clock routes only, so the report estimates every net from placement, as the
+    # tree stage does.
+    estimate_parasitics -placement
     report_timing_summary $report_dir/grt_summary.txt
     report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $report_dir/grt_worst_paths.txt
@@ -119,13 +125,8 @@ if {$step eq "global"} {
     detailed_route {*}$route_args
     stage_done detailed_route
 
-    # Each round of antenna repair reroutes only the nets that gained a diode.
-    set round 0
-    while {[check_antennas] > 0 && $round < 3} {
-        repair_antennas $diode_master -iterations 1 -ratio_margin 10
-        detailed_route {*}$route_args
-        incr round
-    }
+    # Antennas left after routing are repaired in the ECO stage, whose detailed route takes the diodes'
+    # nets with its own changes: each round here would cost another full pass of the detailed router.
     set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
     global_connect
 
@@ -149,7 +150,7 @@ if {$step eq "global"} {
     set markers [regexp -all -line {^violation type:} [read $handle]]
     close $handle
     set handle [open $summary a]
-    puts $handle "router violations $markers, antenna repair rounds $round, nets still over the antenna ratio $antenna_nets"
+    puts $handle "router violations $markers, nets over the antenna ratio $antenna_nets (repaired in the ECO stage)"
     close $handle
     report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $report_dir/route_worst_paths.txt
