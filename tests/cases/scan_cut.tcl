@@ -5,41 +5,52 @@ read_lef $sram_lef
 read_db $::env(MUD_SCAN_DB)
 set block [ord::get_db_block]
 
-# Chain 3 is cut at its hundredth flop, whose scan input is left open. Buffers on the way are followed.
+# Chain 3 is cut at its hundredth flop, whose scan input is left open. Buffers on the way are followed,
+# breadth first: on the routed netlist a flop's output also drives repair buffers toward its functional loads.
+proc next_scan_flop {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [$iterm getInst]
+            }
+            set outputs {}
+            set inputs 0
+            foreach other [[$iterm getInst] getITerms] {
+                if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                } elseif {[$other isOutputSignal]} {
+                    lappend outputs $other
+                } else {
+                    incr inputs
+                }
+            }
+            if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend queue [[lindex $outputs 0] getNet]
+            }
+        }
+    }
+    return {}
+}
+
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
 set position 0
 while {$position < 100} {
-    set flop {}
-    set buffer {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set outputs {}
-        set inputs 0
-        foreach other [[$iterm getInst] getITerms] {
-            if {[[$other getMTerm] getSigType] in {POWER GROUND}} {
-                continue
-            } elseif {[$other isOutputSignal]} {
-                lappend outputs $other
-            } else {
-                incr inputs
-            }
-        }
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set flop [$iterm getInst]
-        } elseif {$inputs == 1 && [llength $outputs] == 1} {
-            set buffer [lindex $outputs 0]
-        }
-    }
-    if {$flop ne {}} {
-        incr position
-        set net [[$flop findITerm Q] getNet]
-    } elseif {$buffer ne {}} {
-        set net [$buffer getNet]
-    } else {
+    set flop [next_scan_flop $net]
+    if {$flop eq {}} {
         error "chain 3 ends after $position flops"
     }
+    incr position
+    set net [[$flop findITerm Q] getNet]
 }
 [$flop findITerm SCD] disconnect
 puts "scan_cut: scan input of [$flop getName] opened"
