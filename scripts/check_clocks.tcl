@@ -160,6 +160,9 @@ if {[info exists ::env(MUD_CLOCKS_SPEF)]} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rc_rules($corner)
         write_spef $spef
+        # Extraction alone leaves the timer without the wires: without this read, the first session of a
+        # corner measured the tree with no wire load (ss: 2.28 to 3.34 ns instead of 4.07 to 4.98 ns, run 49).
+        read_spef $spef
         set parasitics "extracted with [file tail $rc_rules($corner)]"
     } else {
         read_spef $spef
