@@ -137,10 +137,15 @@ ci-early: $(BUILD_DIR)/3_place.odb
 # RECORDS
 # ============================================================================
 # runs/layout.png is made from the newest database given by PICTURE_DB.
+# runs/signoff.csv is written by a full sign-off run with --record (make record), and the run's record
+# check compares later runs with it.
 
 PICTURE_DB ?= $(BUILD_DIR)/3_place.odb
 
-.PHONY: picture
+.PHONY: picture record
+
+record: $(BUILD_DIR)/6_final.gds
+	$(SIGNOFF) --record
 
 picture:
 	@mkdir -p $(FLOW_BUILD)

@@ -389,3 +389,84 @@ flow unless a later row carries it.
      - 102,504 after two passes
      -
      - 007-routing-tiles-and-strip.rst
+   * - 42
+     - global route of run 36, met1 0.6, met2 0.45, met3 0.2, met4 0.15 (copy), stopped
+     -
+     -
+     -
+     - 10,353 after 30 rounds
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 43
+     - route stage (global step) of run 36, met1 0.5, met2 0.35 (copy)
+     - -1.15
+     - -116.37
+     - TNS -27.49
+     - 0
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 44
+     - detailed route of run 43's global routes, before repair (copy)
+     -
+     -
+     -
+     -
+     - 0 after 25 passes
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 45
+     - route stage (global step) with repair on the first routes, stopped in repair
+     - -0.17 before repair
+     -
+     - +0.01 before repair
+     - 15,971 before the rounds
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 46
+     - route stage (global step), clock nets routed again (placement estimates)
+     - -0.25
+     - -1.09
+     - +0.05
+     - 0
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 47
+     - detailed route of run 46 (route stage), extracted
+     - -2.60
+     - -142.84
+     - +0.01
+     -
+     - 0 after 25 passes; 129 antenna nets
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 48
+     - finish and full sign-off run on run 43's global routes, unrouted (copy)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 49
+     - finish of run 47 without the ECO stage, full sign-off run (copy)
+     - -2.61
+     - -143.8
+     - -1.67 (shift mode)
+     -
+     - 0; 129 antenna nets
+     - 1,212,340
+     - 008-layer-adjustments-and-clock-routes.rst
+   * - 50
+     - ECO stage on run 47, not ended in the session
+     - -2.43 before its route
+     - -2.4 before its route
+     - +0.02 before its route
+     -
+     -
+     -
+     - 008-layer-adjustments-and-clock-routes.rst

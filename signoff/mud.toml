@@ -1,6 +1,7 @@
 include = "signoff/mud.limits.toml"
 design = "design.json"
-patience = 4
+# The kit's DRC deck took 68 minutes on an unrouted GDS of this die (run 48); a routed one holds more shapes.
+patience = 8
 
 [files]
 synth = "build/mud/1_synth.v"

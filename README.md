@@ -9,30 +9,41 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 37 after global routing: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 49, the routed layout with fill: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The design is placed, has its clock tree and is
-routed globally without overflow, but there is no detailed route, GDS or
-full sign-off run yet.
+**Status: not signed off.** The design is routed without a violation of the
+router's rules, and one full sign-off run has been made on its GDS (run 49),
+with the route stage's database: the ECO stage did not end in the session.
+Its verdict is SIGNOFF FAIL. Seven checks passed every item of their own and
+failed only on pending rows that no longer applied; those rows are removed.
+Five checks stay open: size, antenna, slack, clocks and electrical. DRC,
+LVS and the routing check pass. `make signoff` has not yet been run from a
+clean checkout to its end: the ECO stage's detailed route (run 50) was
+stopped after three passes (18,977 violations left).
 
-- Global routing ends with no overflow (run 37; 3,590 in run 23). Two
-  floorplan rules did it: every SRAM's north face lies 0.54 to 0.61 um into
-  its 6.9 um routing tile, so that the macro's obstruction stays in the tile
-  below, and the strip between the north banks and the notch is kept free of
-  logic in global placement. The route stage's repair and antenna steps then
-  took 6 minutes instead of failing after 25 to 38 minutes (runs 28, 31).
-- The engine's bank address registers are moved onto their driving logic
-  after global placement. Their position along the line to the banks had
-  made placement swing between -0.17 and -3.26 ns with small netlist changes.
-- On global routes after repair, setup is -0.02 ns (TNS -0.02 ns) and hold
-  +0.03 ns; clk insertion is 4.03 to 4.92 ns and skew 0.89 ns, against 3.5
-  and 0.6 ns (run 37).
-- Detailed routing of run 37 (run 41) left 134,254 violations after its
-  first pass (20 minutes) and 102,504 after the second (25 minutes), nearly
-  all shorts and spacing on met1. At that rate it would not have converged,
-  and it was stopped. The met1 load of the global route is the next thing to
-  change. The corr receiver change is still out, and RTL freeze is not
-  declared.
+- Detailed routing converges: 0 violations after 25 passes in 66 minutes on
+  12 threads (run 47; run 41 left 102,504 after two passes). The global
+  router now reserves half of met1 and a third of met2, since the cells'
+  own met1 and the pin vias use them, and the detailed router's first pass
+  left 80,589 violations instead of 134,254.
+- The overflow rounds of global routing detour the nets that cross full
+  tiles. The clock nets are therefore routed again on their own at the end
+  of the global step, and the tree keeps its figures after routing: clk
+  insertion 4.07 to 4.98 ns, skew 0.91 ns at ss (4.03 to 4.92 and 0.89 ns on
+  run 37's global routes). Signal nets keep their detours: the worst setup
+  path, -2.61 ns, crosses a net of 0.79 pF from bank 3.
+- In run 49, setup misses by 2.61 ns (255 endpoints), hold in shift mode by
+  1.67 ns on the 90 synchronizer inputs between clk and ring_clk (the shift
+  SDC lacks the func SDC's hold exception between the clocks), 665 pins
+  exceed the slew limit and 129 nets the antenna ratio. The ECO stage
+  repairs these on the extracted parasitics; its repair reached a setup TNS
+  of -2.4 ns with one endpoint left before its route (run 50), but its
+  detailed route had not ended when the session closed.
+- Own checks on run 49's database: scan shift passes through all nine
+  chains; rules 2 and 3 have no departure, rule 1 has 2,218 (met1 and met2
+  near the pins of 207 trunk clock nets); the clock check passes at tt and
+  ff and fails at ss.
+- The corr receiver change is still out, and RTL freeze is not declared.
 
 Every open item is listed in `signoff/pending`.
 
@@ -43,18 +54,24 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, on global routes (ss) | 12.207 ns, WNS >= 0 | WNS -0.02 ns, TNS -0.02 ns (missed) | run 37 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -2.61 ns, 255 endpoints, TNS -143.8 ns (missed) | run 49 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold (ff) | >= 0 | +0.03 ns on global routes | run 37 |
+| hold, func mode (all corners) | >= 0 | met | run 49 |
+| hold, shift mode | >= 0 | -1.67 ns at ss, -0.73 ns at ff, 90 endpoints (missed) | run 49 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.89 / 4.03 to 4.92 ns on global routes (missed) | run 37 |
-| global route overflow | 0 | 0 | run 37 |
-| static IR drop | 3% per rail | not measured yet | |
-| manufacturability rules | 0 departures | rules 2 and 3: 0 on the placed database; rule 1 needs routing | |
-| bench, coverage, mutants | pass | pass (11 runs, 28/30 and 16/20 mutants) | CI |
-| sign-off logic checks before routing | pass | run 11 (merged registers): structure, equiv, gatesim, crossings pass, rtl failed on re-encoded state registers; run 15 (kept apart, -nofsm): structure, equiv, crossings and rtl pass | runs 11, 15 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.91 / 4.07 to 4.98 ns routed (missed) | run 47 |
+| clock-pin slew (tt) | 150 ps | 312.67 ps on 34 pins (missed) | run 49 |
+| global route overflow | 0 | 0 | run 46 |
+| detailed route violations | 0 | 0 | run 47 |
+| antenna | 0 nets | 129 nets (missed; repaired in the ECO stage, which did not end) | run 49 |
+| static IR drop | 3% per rail | 0.085% on VDD and VSS | run 49 |
+| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 2,218 (missed) | run 49 |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 49 |
+| bench, coverage, mutants | pass | pass | run 49 |
+| sign-off logic checks on the routed netlist | pass | gatesim, equiv, rtl, structure, crossings pass | run 49 |
+| DRC, LVS, routing (sign-off) | pass | pass (236 DRC rules, no marker; no open or short) | run 49 |
 
 ## Layout of the repository
 
