@@ -27,6 +27,9 @@ foreach corner $corners {
         read_spef -corner $corner $build_dir/5_route_$corner.spef
     }
 }
+proc eco_note {message} {
+    puts "eco: [expr {[clock seconds] - $::stage_start}] s: $message"
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns before" $setup_slack $hold_slack]
@@ -40,6 +43,47 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
+
+# DETOURED NETS
+# The overflow rounds of global routing rip up whatever crosses a full tile and route it again around the
+# tile. Signal nets keep those detours: 684 nets of the route stage's database had guides longer than twice
+# their half-perimeter and 300 um more, up to 6.6 mm of guides for 0.36 mm (run 47), and the worst setup path
+# crossed one of them (0.79 pF, 3.4 ns). They are chosen here and routed again after the repair (below).
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    return $length
+}
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+proc detoured {net} {
+    global dbu
+    return [expr {[guide_length $net] > 2 * [half_perimeter $net] + 300 * $dbu}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set detoured_names {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" && [detoured $net]} {
+        lappend detoured_names [$net getName]
+    }
+}
+eco_note "[llength $detoured_names] detoured nets"
 
 # REPAIR
 global_route -start_incremental -allow_congestion
@@ -59,15 +103,59 @@ if {[$block findInst test_mode_buffer] eq "NULL"} {
         -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
         [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
+eco_note "antennas and test_mode done"
+
+# CLOCK-PIN SLEW
+# Sign-off holds the registers' clock pins to 150 ps of slew at tt. In run 49, 34 pins on five clock nets
+# missed it, up to 312.67 ps: two ring_clk leaf nets whose few registers lie far apart, two trunk tap nets
+# that drive registers directly and carry ten and twelve antenna diodes, and one K-best leaf net. On run 47's
+# database those pins had 0.25 to 0.48 ns at ss, and tt slews were 0.65 times the ss ones, so sinks over
+# 0.215 ns at ss (about 0.14 ns at tt) are taken over by a clkbuf_8 at their centre; a second K-best leaf
+# net (0.143 ns at tt) is taken too. The buffer adds its delay to those registers' clock, and the repair
+# below answers the paths that this moves.
+set clock_slew_limit 0.215
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+}
+set clock_buffers 0
+dict for {net_name pin_names} $slow_sinks {
+    set x 0.0
+    set y 0.0
+    foreach name $pin_names {
+        set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set count [llength $pin_names]
+    set buffer_name clock_slew_buffer_$clock_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pin_names] \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name $buffer_name -net_name clock_slew_net_$clock_buffers
+    # insert_buffer may add a number to the names it is given, so the new net is found at a sink.
+    set new_net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
+    $new_net setSigType CLOCK
+    puts [format "eco: net %s takes %d sinks of %s" [$new_net getName] $count $net_name]
+    incr clock_buffers
+}
+eco_note "$clock_buffers clock buffers for clock-pin slew"
 repair_design
-repair_timing -setup -setup_margin 0.02
+eco_note "repair_design done"
+# On routed wires the repair sizes: in run 50 it inserted no buffer for setup, and its buffering moves
+# failed over and over on the detoured nets (RSZ-0075) in a stage of 61 minutes.
+repair_timing -setup -setup_margin 0.02 -skip_buffering
+eco_note "setup repair done"
 repair_timing -hold -hold_margin 0.02
+eco_note "hold repair done"
 
 # The placer may move unchanged cells as well. With them locked, new and resized cells were legalized
 # against padded registers as if these had no padding, and 441 cells failed the padding check (a trial
 # on run 44's database). Nets of moved cells are routed again below like those of new ones.
 detailed_placement
 check_placement -verbose
+eco_note "legalized"
 
 # Nets whose pins changed or moved lose their wires, so that the router takes them up again.
 set touched 0
@@ -93,12 +181,55 @@ foreach net [$block getNets] {
     incr touched $changed
 }
 puts "eco: $touched nets to route again"
+eco_note "wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# The detoured nets lose their wires and are routed again on their own. This replaces their guides and keeps
+# those of every other net (as for the clock nets in the route stage); the other nets' wires count as
+# blockages. Three overflow rounds at most: more of them would detour the nets again. In trials on run 47's
+# database the 684 nets came out with 35% less guide length (887 to 574 mm), 464 of them still over the
+# bound, and with an overflow of 1,376, which the detailed router takes up.
+set guides_before 0
+set guides_after 0
+set rerouted 0
+foreach name $detoured_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set guides_before [expr {$guides_before + [guide_length $net]}]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+    incr rerouted
+}
+global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $report_dir/eco_detour_congestion.rpt
+set still_detoured 0
+set unguided 0
+foreach name $detoured_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set length [guide_length $net]
+    set guides_after [expr {$guides_after + $length}]
+    incr still_detoured [detoured $net]
+    incr unguided [expr {$length == 0}]
+}
+eco_note [format "%d detoured nets routed again: guides %.0f um before, %.0f um after, %d still detoured" \
+    $rerouted [expr {double($guides_before) / $dbu}] [expr {double($guides_after) / $dbu}] $still_detoured]
+if {$unguided > 0} {
+    error "eco: $unguided of the detoured nets have no guides"
+}
+incr touched $rerouted
 stage_done repair
 
 # DETAILED ROUTE
 # Even a small change costs a full pass of the detailed router, so it runs only when a net changed.
 if {$touched > 0} {
+    # The detailed router scales with threads, the repair above hardly does.
+    set_thread_count 12
     set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
     # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
     detailed_route {*}$route_args

@@ -50,6 +50,12 @@ set_input_delay {*}$ring_arrival -min 0.0 [get_ports {scan_in[8] ring_in_data[*]
 set_output_delay {*}$ring_arrival -max 10.0 [get_ports {scan_out[8] ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[8] ring_out_data[*] ring_out_frame}]
 
+# CLOCK CROSSINGS
+# Every crossing between clk and ring_clk goes through a synchronizer or is held data qualified by one,
+# as in the func mode. Synchronized crossings have no hold relation between the two clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n still reach the data inputs of the reset synchronizers during shift.
 # The input delay only gives each reset a start, and the bound below replaces the clock relation.
