@@ -83,7 +83,8 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E '^(CHECK|FAIL|PASS)'
 
 # The case moves a macro against the core edge, turns another and puts a pin on the wrong
-# edge: the check must reject each of the three.
+# edge: the check must reject each of the three. A second case widens the die by one site,
+# off the outline that RTL freeze fixed.
 check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOG_DIR)/floorplan_bad.log 2>&1 || { tail -20 $(LOG_DIR)/floorplan_bad.log; false; }
 	if MUD_CHECK_DB=$(FLOW_BUILD)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
@@ -93,6 +94,13 @@ check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 	    for check in macro_channels macro_orientation pin_edges; do \
 	        grep -q "^CHECK $$check: FAIL" $(LOG_DIR)/check_floorplan_bad.log || { echo "check_floorplan missed the bad case's $$check"; exit 1; }; \
 	    done; \
+	fi
+	$(OPENROAD) tests/cases/outline_bad.tcl > $(LOG_DIR)/outline_bad.log 2>&1 || { tail -20 $(LOG_DIR)/outline_bad.log; false; }
+	if MUD_CHECK_DB=$(FLOW_BUILD)/outline_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_outline_bad.log 2>&1; then \
+	    echo "check_floorplan accepted a die off the frozen outline"; false; \
+	else \
+	    grep -E '^FAIL   die' $(LOG_DIR)/check_outline_bad.log; \
+	    grep -q "^CHECK frozen_outline: FAIL" $(LOG_DIR)/check_outline_bad.log || { echo "check_floorplan missed the frozen outline"; exit 1; }; \
 	fi
 
 clean-flow:

@@ -429,3 +429,40 @@ the config ring.
 
 The floorplan, pin order, clock tree, power grid and the three manufacturability
 rules are given in the floorplan notes (Floorplan and clocking).
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in this repository (LANES = 4, with the lane
+register stages). The physical runs 19 to 50 in the run table were made from
+this RTL, and the results of the first sign-off run on a routed GDS (run 49)
+call for no RTL change: the misses are in the clock tree, the routing and the
+ECO stage, not in the logic. The corr receiver change was tried twice on this
+RTL (runs 24 and 26) and placed worse both times, so it is not part of the
+frozen RTL.
+
+At the frozen netlist:
+
+==================================  ===============================================
+quantity                            value
+==================================  ===============================================
+standard cells, synthesized         809,417 um² (125,895 cells with the macros)
+standard cells, scan flops in       896,929 um²
+macros                              8 × 683.10 × 416.54 um = 2,276,308 um²
+die polygon (um)                    (0, 0), (3,790.40, 0), (3,790.40, 1,264.80),
+                                    (1,895.20, 1,264.80), (1,895.20, 2,529.60),
+                                    (0, 2,529.60)
+die bounding box                    3,790.40 × 2,529.60 um = 9,588,196 um²
+die area (L)                        7,191,147 um²
+core polygon (um)                   (10.12, 10.88), (3,780.28, 10.88),
+                                    (3,780.28, 1,253.92), (1,885.08, 1,253.92),
+                                    (1,885.08, 2,518.72), (10.12, 2,518.72)
+core bounding box                   3,770.16 × 2,507.84 um = 9,454,958 um²
+core area (L)                       7,057,909 um²
+utilization over the L core         44.96% (target 45%)
+==================================  ===============================================
+
+The floorplan is fixed to this outline: the floorplan check fails if the die
+differs from it. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded in the run table with that reason.
+

@@ -75,6 +75,20 @@ if {abs($die_notch_x - ($die_x0 + $die_x1) / 2.0) > 1.0 || abs($die_notch_y - ($
 }
 report outline $problems
 
+# FROZEN OUTLINE
+# RTL freeze fixes the floorplan to the outline of the frozen netlist (specification, RTL freeze): the die's
+# bounding box and notch corner, in um.
+set frozen [dict create x0 0.0 y0 0.0 x1 3790.40 y1 2529.60 notch_x 1895.20 notch_y 1264.80]
+set measured [dict create x0 $die_x0 y0 $die_y0 x1 $die_x1 y1 $die_y1 notch_x $die_notch_x notch_y $die_notch_y]
+set problems {}
+dict for {name want} $frozen {
+    set have [dict get $measured $name]
+    if {abs($have - $want) > 0.001} {
+        lappend problems [format "die %s is %.2f um, the frozen outline has %.2f um" $name $have $want]
+    }
+}
+report frozen_outline $problems
+
 proc in_core_l {x0 y0 x1 y1} {
     global core_x0 core_y0 core_x1 core_y1 notch_x notch_y
     if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {

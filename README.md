@@ -43,7 +43,7 @@ stopped after three passes (18,977 violations left).
   chains; rules 2 and 3 have no departure, rule 1 has 2,218 (met1 and met2
   near the pins of 207 trunk clock nets); the clock check passes at tt and
   ff and fails at ss.
-- The corr receiver change is still out, and RTL freeze is not declared.
+- RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
 
@@ -72,6 +72,30 @@ Runs are numbered as in `runs/README.rst`.
 | bench, coverage, mutants | pass | pass | run 49 |
 | sign-off logic checks on the routed netlist | pass | gatesim, equiv, rtl, structure, crossings pass | run 49 |
 | DRC, LVS, routing (sign-off) | pass | pass (236 DRC rules, no marker; no open or short) | run 49 |
+
+## RTL freeze
+
+The RTL is frozen as it stands here (LANES = 4, with the lane register
+stages); the specification (RTL freeze) gives the same figures. The results of
+run 49 call for no RTL change: its misses lie in the clock tree, the routing
+and the ECO stage. The corr receiver change placed worse in runs 24 and 26 and
+is not in the frozen RTL.
+
+| at the frozen netlist | value |
+|---|---|
+| standard cells, synthesized | 809,417 um² |
+| standard cells with scan flops | 896,929 um² |
+| macros | 8 × 683.10 × 416.54 um = 2,276,308 um² |
+| die polygon (um) | (0, 0), (3,790.40, 0), (3,790.40, 1,264.80), (1,895.20, 1,264.80), (1,895.20, 2,529.60), (0, 2,529.60) |
+| die bounding box | 3,790.40 × 2,529.60 um = 9,588,196 um²; L area 7,191,147 um² |
+| core polygon (um) | (10.12, 10.88), (3,780.28, 10.88), (3,780.28, 1,253.92), (1,885.08, 1,253.92), (1,885.08, 2,518.72), (10.12, 2,518.72) |
+| core bounding box | 3,770.16 × 2,507.84 um = 9,454,958 um²; L area 7,057,909 um² |
+| utilization over the L core | 44.96% |
+
+The floorplan is fixed to this outline: `make check-floorplan` fails if the
+die differs from it, and `make check-floorplan-bad` shows it failing on a die
+one site wider. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Layout of the repository
 
