@@ -86,7 +86,7 @@ foreach net [$block getNets] {
 eco_note "[llength $detoured_names] detoured nets"
 
 # REPAIR
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations 3
 
 # ANTENNAS
 # The route stage leaves the nets still over the antenna ratio to this stage, so that their diodes are
@@ -182,7 +182,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets to route again"
 eco_note "wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+# Each global_route call sets its own overflow rounds, 50 unless given. In run 51 the incremental route of
+# the 1,477 changed nets was still in those rounds after 25 minutes, and each round detours more of them
+# (see DETOURED NETS), so the detailed router takes the overflow up instead.
+global_route -end_incremental -allow_congestion -congestion_iterations 3 \
+    -congestion_report_file $report_dir/eco_congestion.rpt
 
 # The detoured nets lose their wires and are routed again on their own. This replaces their guides and keeps
 # those of every other net (as for the clock nets in the route stage); the other nets' wires count as
