@@ -91,7 +91,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations 3
 # ANTENNAS
 # The route stage leaves the nets still over the antenna ratio to this stage, so that their diodes are
 # legalized and routed with the repair's cells in one pass of the detailed router.
-repair_antennas $diode_master -iterations 1 -ratio_margin 10
+# repair_antennas sets its own congestion flag: without -allow_congestion its incremental route stopped
+# with GRT-0232 after three overflow rounds (run 52).
+repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
 
 # TEST MODE INPUT
 # Case analysis holds test_mode, so repair skips its port, and the port alone drove the net to its two
@@ -242,7 +244,7 @@ if {$touched > 0} {
     # router, so the stage allows one.
     set round 0
     while {[check_antennas] > 0 && $round < 1} {
-        repair_antennas $diode_master -iterations 1 -ratio_margin 10
+        repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
         detailed_route {*}$route_args
         incr round
     }
