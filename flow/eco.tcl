@@ -72,6 +72,52 @@ proc half_perimeter {net} {
     set ys [lsort -integer $ys]
     return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
+# An SRAM obstructs met1 to met4, so a net whose pins lie on both sides of one goes round it; such nets are
+# not taken as detoured. With three overflow rounds (below), 11 of them were routed across three SRAMs, and
+# the detailed router left 164 shorts with the macros after 64 passes (run 53).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+proc pins_span_macro {net} {
+    global macro_boxes
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    foreach macro $macro_boxes {
+        if {[lindex $xs end] > [$macro xMin] && [lindex $xs 0] < [$macro xMax]
+                && [lindex $ys end] > [$macro yMin] && [lindex $ys 0] < [$macro yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+# A guide on met1 to met4 that enters an SRAM more than 5 um.
+proc crosses_macro {net} {
+    global macro_boxes dbu
+    set inset [expr {5 * $dbu}]
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > 4} {
+            continue
+        }
+        set box [$guide getBox]
+        foreach macro $macro_boxes {
+            if {[$box xMax] > [$macro xMin] + $inset && [$box xMin] < [$macro xMax] - $inset
+                    && [$box yMax] > [$macro yMin] + $inset && [$box yMin] < [$macro yMax] - $inset} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 proc detoured {net} {
     global dbu
     return [expr {[guide_length $net] > 2 * [half_perimeter $net] + 300 * $dbu}]
@@ -79,7 +125,8 @@ proc detoured {net} {
 set dbu [$block getDbUnitsPerMicron]
 set detoured_names {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" && [detoured $net]} {
+    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL" && [detoured $net]
+            && ![pins_span_macro $net]} {
         lappend detoured_names [$net getName]
     }
 }
@@ -92,8 +139,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations 3
 # The route stage leaves the nets still over the antenna ratio to this stage, so that their diodes are
 # legalized and routed with the repair's cells in one pass of the detailed router.
 # repair_antennas sets its own congestion flag: without -allow_congestion its incremental route stopped
-# with GRT-0232 after three overflow rounds (run 52).
-repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
+# with GRT-0232 after three overflow rounds (run 52). At a ratio margin of 10, 35 nets were over the ratio
+# after the detailed route (run 53); the margin is that of the global route stage.
+repair_antennas $diode_master -iterations 1 -ratio_margin 30 -allow_congestion
 
 # TEST MODE INPUT
 # Case analysis holds test_mode, so repair skips its port, and the port alone drove the net to its two
@@ -210,6 +258,14 @@ foreach name $detoured_names {
     grt::add_net_to_route $net
     incr rerouted
 }
+# Changed nets that the incremental route above took across an SRAM (one in run 53) join this route.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [lsearch -exact $detoured_names [$net getName]] < 0 && [crosses_macro $net]} {
+        grt::add_net_to_route $net
+        incr rerouted
+    }
+}
 global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $report_dir/eco_detour_congestion.rpt
 set still_detoured 0
 set unguided 0
@@ -228,6 +284,14 @@ eco_note [format "%d detoured nets routed again: guides %.0f um before, %.0f um 
 if {$unguided > 0} {
     error "eco: $unguided of the detoured nets have no guides"
 }
+
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        incr crossing [crosses_macro $net]
+    }
+}
+eco_note "$crossing nets to route have guides across an SRAM"
 incr touched $rerouted
 stage_done repair
 
@@ -239,16 +303,10 @@ if {$touched > 0} {
     set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
     # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
     detailed_route {*}$route_args
-
-    # Rerouted long nets can break the antenna rule again. Each round costs another run of the detailed
-    # router, so the stage allows one.
-    set round 0
-    while {[check_antennas] > 0 && $round < 1} {
-        repair_antennas $diode_master -iterations 1 -ratio_margin 10 -allow_congestion
-        detailed_route {*}$route_args
-        incr round
-    }
 }
+# No antenna round follows the detailed route here. After the partial global routes above, the router knows
+# only the nets that they took up, and its antenna repair crashed in insertDiode on another net (run 53,
+# signal 11 in addDirtyNet). The margin of the repair before the route is wide instead.
 check_antennas -report_file $report_dir/eco_antennas.txt
 global_connect
 write_db $build_dir/5_eco.odb
