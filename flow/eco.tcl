@@ -156,41 +156,11 @@ if {[$block findInst test_mode_buffer] eq "NULL"} {
 eco_note "antennas and test_mode done"
 
 # CLOCK-PIN SLEW
-# Sign-off holds the registers' clock pins to 150 ps of slew at tt. In run 49, 34 pins on five clock nets
-# missed it, up to 312.67 ps: two ring_clk leaf nets whose few registers lie far apart, two trunk tap nets
-# that drive registers directly and carry ten and twelve antenna diodes, and one K-best leaf net. On run 47's
-# database those pins had 0.25 to 0.48 ns at ss, and tt slews were 0.65 times the ss ones, so sinks over
-# 0.215 ns at ss (about 0.14 ns at tt) are taken over by a clkbuf_8 at their centre; a second K-best leaf
-# net (0.143 ns at tt) is taken too. The buffer adds its delay to those registers' clock, and the repair
-# below answers the paths that this moves.
-set clock_slew_limit 0.215
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-        dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-}
-set clock_buffers 0
-dict for {net_name pin_names} $slow_sinks {
-    set x 0.0
-    set y 0.0
-    foreach name $pin_names {
-        set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-    set count [llength $pin_names]
-    set buffer_name clock_slew_buffer_$clock_buffers
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pin_names] \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name $buffer_name -net_name clock_slew_net_$clock_buffers
-    # insert_buffer may add a number to the names it is given, so the new net is found at a sink.
-    set new_net [[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet]
-    $new_net setSigType CLOCK
-    puts [format "eco: net %s takes %d sinks of %s" [$new_net getName] $count $net_name]
-    incr clock_buffers
-}
-eco_note "$clock_buffers clock buffers for clock-pin slew"
+# The clock-pin slew misses at tt (34 pins on five clock nets in run 49) are not answered here. A clkbuf_8 at
+# the centre of each net's slow sinks (run 54) left 54 pins over the limit (391 ps at ring_out_frame_reg/CLK,
+# whose sinks lie too far apart for one buffer), lengthened the clock of the K-best leaves by about 0.5 ns at
+# ss (clk skew 0.91 to 1.39 ns, port skew 0.80 ns against 0.5) and gave hold misses into the ring node's input
+# registers (run 55). The clock tree stage has to build these nets.
 repair_design
 eco_note "repair_design done"
 # On routed wires the repair sizes: in run 50 it inserted no buffer for setup, and its buffering moves
@@ -243,14 +213,21 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 \
 # blockages. Three overflow rounds at most: more of them would detour the nets again. In trials on run 47's
 # database the 684 nets came out with 35% less guide length (887 to 574 mm), 464 of them still over the
 # bound, and with an overflow of 1,376, which the detailed router takes up.
+proc present_nets {names} {
+    global block
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
 set guides_before 0
 set guides_after 0
 set rerouted 0
-foreach name $detoured_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
+foreach net [present_nets $detoured_names] {
     set guides_before [expr {$guides_before + [guide_length $net]}]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -269,11 +246,7 @@ foreach net [$block getNets] {
 global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $report_dir/eco_detour_congestion.rpt
 set still_detoured 0
 set unguided 0
-foreach name $detoured_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
+foreach net [present_nets $detoured_names] {
     set length [guide_length $net]
     set guides_after [expr {$guides_after + $length}]
     incr still_detoured [detoured $net]

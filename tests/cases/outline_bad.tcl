@@ -1,8 +1,5 @@
 # A die one site wider than the frozen outline, and a rectangle: check_floorplan must reject it.
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
