@@ -470,3 +470,48 @@ flow unless a later row carries it.
      -
      -
      - 008-layer-adjustments-and-clock-routes.rst
+   * - 51
+     - ECO stage on run 47: detoured nets, clock-pin slew buffers, sizing-only repair; stopped in the incremental route's 50 overflow rounds
+     - -2.43 before its route
+     - -2.4 before its route
+     - +0.02 before its route
+     -
+     -
+     -
+     - 009-eco-detours-and-clock-slew.rst
+   * - 52
+     - ECO stage as run 51 with three overflow rounds: stopped by GRT-0232 in the antenna repair's incremental route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 009-eco-detours-and-clock-slew.rst
+   * - 53
+     - ECO stage on run 47, antenna repair allowing congestion: detailed route stuck at 164 shorts with three SRAMs (11 rerouted nets across them); the antenna round after it crashed
+     -
+     -
+     -
+     -
+     - 164 after 64 passes
+     -
+     - 009-eco-detours-and-clock-slew.rst
+   * - 54
+     - ECO stage on run 47 (nets across an SRAM not rerouted, antenna margin 30, no round after the route), then finish
+     - -0.61 (flow's report)
+     - -0.63 (flow's report)
+     - -0.07 (flow's report)
+     -
+     - 4 shorts after 64 passes (two nets across two SRAMs); 43 antenna nets
+     -
+     - 009-eco-detours-and-clock-slew.rst
+   * - 55
+     - sign-off on run 54's GDS: every check but drc, record and the RTL function checks (lvs fails on the shorts; the drc run was stopped unfinished)
+     - -0.61
+     - -0.63
+     - -0.36 (ss, func and shift)
+     -
+     - 4 router shorts, LVS faults at two SRAMs (DRC deck not ended); 43 antenna nets
+     -
+     - 009-eco-detours-and-clock-slew.rst

@@ -9,40 +9,34 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 49, the routed layout with fill: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 54, the routed layout with fill after the ECO stage: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The design is routed without a violation of the
-router's rules, and one full sign-off run has been made on its GDS (run 49),
-with the route stage's database: the ECO stage did not end in the session.
-Its verdict is SIGNOFF FAIL. Seven checks passed every item of their own and
-failed only on pending rows that no longer applied; those rows are removed.
-Five checks stay open: size, antenna, slack, clocks and electrical. DRC,
-LVS and the routing check pass. `make signoff` has not yet been run from a
-clean checkout to its end: the ECO stage's detailed route (run 50) was
-stopped after three passes (18,977 violations left).
+**Status: not signed off.** The ECO stage now runs to its end (run 54), and
+sign-off has judged its GDS (run 55) in every check but drc, record and the
+function checks that the RTL alone decides (bench, coverage, mutants, rtl;
+CI runs them). The DRC deck had not ended when the session landed; the only full run on a routed GDS is still
+run 49's (SIGNOFF FAIL; DRC and LVS passed there). `make signoff` has not
+been run from a clean checkout to its end.
 
-- Detailed routing converges: 0 violations after 25 passes in 66 minutes on
-  12 threads (run 47; run 41 left 102,504 after two passes). The global
-  router now reserves half of met1 and a third of met2, since the cells'
-  own met1 and the pin vias use them, and the detailed router's first pass
-  left 80,589 violations instead of 134,254.
-- The overflow rounds of global routing detour the nets that cross full
-  tiles. The clock nets are therefore routed again on their own at the end
-  of the global step, and the tree keeps its figures after routing: clk
-  insertion 4.07 to 4.98 ns, skew 0.91 ns at ss (4.03 to 4.92 and 0.89 ns on
-  run 37's global routes). Signal nets keep their detours: the worst setup
-  path, -2.61 ns, crosses a net of 0.79 pF from bank 3.
-- In run 49, setup misses by 2.61 ns (255 endpoints), hold in shift mode by
-  1.67 ns on the 90 synchronizer inputs between clk and ring_clk (the shift
-  SDC lacks the func SDC's hold exception between the clocks), 665 pins
-  exceed the slew limit and 129 nets the antenna ratio. The ECO stage
-  repairs these on the extracted parasitics; its repair reached a setup TNS
-  of -2.4 ns with one endpoint left before its route (run 50), but its
-  detailed route had not ended when the session closed.
-- Own checks on run 49's database: scan shift passes through all nine
-  chains; rules 2 and 3 have no departure, rule 1 has 2,218 (met1 and met2
-  near the pins of 207 trunk clock nets); the clock check passes at tt and
-  ff and fails at ss.
+- Run 55 against run 49: setup -0.61 ns on 2 endpoints (was -2.61 ns on 255,
+  TNS -143.8 ns), 95 slew pins at ss (was 665, worst 1.60 ns instead of
+  5.79 ns), 1 capacitance pin (was 5), 43 antenna nets (was 129). Shift-mode
+  hold into the synchronizers is met: the shift SDC now has the func SDC's
+  hold exception between clk and ring_clk.
+- The ECO stage routes the detoured signal nets again on their own (669
+  nets, guides 801 to 535 mm) and gives every incremental route three
+  overflow rounds: its repair stage took 379 s instead of 3,686 s. Its
+  detailed route left 4 met2 shorts of two nets across two SRAMs after 64
+  passes, and sign-off's routing check fails on them; the decks have not yet
+  judged them. Run 55's verdict is SIGNOFF FAIL.
+- Run 54 also put clock buffers over the far sinks of six clock nets for
+  clock-pin slew. That made things worse (391 ps at tt on 54 pins, clk skew
+  1.39 ns at ss, port skew 0.80 ns, hold misses of up to -0.36 ns into the
+  ring node's input registers), and the flow no longer does it. The build
+  folder's database still has them.
+- Own checks on run 54's database: scan shift passes through all nine
+  chains; rules 2 and 3 have no departure, rule 1 has 3,060; the clock check
+  passes at ff and fails at ss and tt.
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
@@ -54,24 +48,25 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -2.61 ns, 255 endpoints, TNS -143.8 ns (missed) | run 49 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -0.61 ns, 2 endpoints, TNS -0.63 ns (missed; run 49: -2.61 ns, 255 endpoints) | run 55 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold, func mode (all corners) | >= 0 | met | run 49 |
-| hold, shift mode | >= 0 | -1.67 ns at ss, -0.73 ns at ff, 90 endpoints (missed) | run 49 |
+| hold, func mode (all corners) | >= 0 | -0.36 ns at ss, -0.16 ns at ff, 5 to 9 endpoints from ring_in_data (missed; met in run 49) | run 55 |
+| hold, shift mode | >= 0 | as func mode; the 90 synchronizer misses of run 49 are gone (missed) | run 55 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.91 / 4.07 to 4.98 ns routed (missed) | run 47 |
-| clock-pin slew (tt) | 150 ps | 312.67 ps on 34 pins (missed) | run 49 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.39 / 4.05 to 5.45 ns (missed; run 47: 0.91 / 4.07 to 4.98 ns) | run 54 |
+| clock-pin slew (tt) | 150 ps | 391.01 ps on 54 pins (missed; run 49: 312.67 ps on 34) | run 55 |
 | global route overflow | 0 | 0 | run 46 |
-| detailed route violations | 0 | 0 | run 47 |
-| antenna | 0 nets | 129 nets (missed; repaired in the ECO stage, which did not end) | run 49 |
-| static IR drop | 3% per rail | 0.085% on VDD and VSS | run 49 |
-| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 2,218 (missed) | run 49 |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 49 |
+| detailed route violations | 0 | 4 after the ECO stage (met2 shorts of two nets across two SRAMs; run 47: 0) | run 54 |
+| antenna | 0 nets | 43 nets (missed; run 49: 129) | run 55 |
+| static IR drop | 3% per rail | passes (run 49: 0.085% on VDD and VSS) | run 55 |
+| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,060 (missed; run 49: 2,218) | run 54 |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 54 |
 | bench, coverage, mutants | pass | pass | run 49 |
-| sign-off logic checks on the routed netlist | pass | gatesim, equiv, rtl, structure, crossings pass | run 49 |
-| DRC, LVS, routing (sign-off) | pass | pass (236 DRC rules, no marker; no open or short) | run 49 |
+| sign-off logic checks on the routed netlist | pass | gatesim, equiv, structure, crossings pass (rtl: run 49) | run 55 |
+| DRC, LVS (sign-off) | pass | LVS: 923 faults at two SRAMs' edges from the same shorts (missed); DRC not ended on this GDS (run 49: both pass) | run 55 |
+| routing (sign-off) | pass | 4 met2 shorts of two nets with two SRAMs (missed; run 49: pass) | run 55 |
 
 ## RTL freeze
 
