@@ -2,28 +2,32 @@
 # ============================================================================
 # Same scheme as the stages above: each reads the previous stage's database from build/mud and
 # runs again only when a checksum in its stamp changes. The ECO stage repairs what the route
-# stage's extracted timing still shows and passes the database on unchanged when nothing is left.
+# stage's extracted timing still shows and passes the database on unchanged when nothing is left;
+# the patch stage mends its last routing faults (antennas, nets across an SRAM) in a session of its own.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_finish := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
+INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/rule_padding.tcl sdc/mud.sdc
+INPUTS_finish := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
 
-.PHONY: cts grt route eco finish
+.PHONY: cts grt route eco patch finish
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
+patch: $(BUILD_DIR)/5_patch.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/3_place.odb
 $(STAMP_DIR)/grt.sum: $(BUILD_DIR)/4_cts.odb
 $(STAMP_DIR)/route.sum: $(BUILD_DIR)/5_1_grt.odb
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/5_route.odb
-$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_eco.odb
+$(STAMP_DIR)/patch.sum: $(BUILD_DIR)/5_eco.odb
+$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_patch.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; false; }
@@ -43,6 +47,12 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
 $(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -20 $(LOG_DIR)/eco.log; false; }
 	@grep -E '^(STAGE|eco:)' $(LOG_DIR)/eco.log
+
+$(BUILD_DIR)/5_patch.odb: $(STAMP_DIR)/patch.sum
+	PATCH_ROUND=1 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_1.log 2>&1 || { tail -20 $(LOG_DIR)/patch_1.log; false; }
+	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_1.log
+	PATCH_ROUND=2 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_2.log 2>&1 || { tail -20 $(LOG_DIR)/patch_2.log; false; }
+	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_2.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds &: $(STAMP_DIR)/finish.sum
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -20 $(LOG_DIR)/finish.log; false; }

@@ -1,0 +1,240 @@
+source [file join [file dirname [info script]] open.tcl]
+set_thread_count 8
+# A trial run keeps its databases and reports in a folder of its own.
+if {[info exists ::env(MUD_RUN_DIR)]} {
+    set build_dir [file normalize $::env(MUD_RUN_DIR)]
+    set report_dir $build_dir/reports
+}
+file mkdir $report_dir
+
+# PATCH STAGE
+# The last routing faults of the ECO stage are mended here, in a session of its own. In the ECO stage's
+# session the global router knows only the nets that its partial routes took up: a second partial route there
+# routes every net ever added again, and the antenna repair after it crashed (run 53). In a new session the
+# router loads every net's guides from the database.
+# The stage runs in two rounds, each a session of its own: the first repairs from the ECO stage's database,
+# the second from the first's, and writes the stage's database.
+set round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
+if {$round ni {1 2}} {
+    error "patch: PATCH_ROUND must be 1 or 2, not $round"
+}
+set input_db [expr {$round == 1 ? "5_eco.odb" : "5_patch_1.odb"}]
+set output_db [expr {$round == 1 ? "5_patch_1.odb" : "5_patch.odb"}]
+set router_report [expr {$round == 1 ? "eco_drc.rpt" : "patch_1_drc.rpt"}]
+read_db $build_dir/$input_db
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_flow_rc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source [file join $root flow rule_padding.tcl]
+set diode_master sky130_fd_sc_hd__diode_2
+proc patch_note {message} {
+    puts "patch: round $::round: [expr {[clock seconds] - $::stage_start}] s: $message"
+}
+
+# NETS ACROSS AN SRAM
+# An SRAM obstructs met1 to met4. The overflow rounds of the ECO stage's incremental routes may still leave a
+# net's guides across one, and the detailed router then runs the wire straight over the macro (run 54: four
+# met2 shorts of two nets with two SRAMs). Such nets are taken from the router's report, whose every line
+# must be understood, and from the guides.
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_insts $inst
+    }
+}
+set macro_short_nets {}
+set violations 0
+set handle [open $report_dir/$router_report r]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type: } $line] || [regexp {^\s*bbox = \(} $line] || [string trim $line] eq ""} {
+        incr violations [regexp {^violation type: } $line]
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+        set nets {}
+        set with_macro 0
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets $name
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                    set with_macro 1
+                }
+            } elseif {![regexp {^(obs|pin|blkg)} $source]} {
+                error "patch: unparsed source '$source' in $router_report"
+            }
+        }
+        if {$with_macro} {
+            lappend macro_short_nets {*}$nets
+        }
+    } else {
+        error "patch: unparsed line in $router_report: $line"
+    }
+}
+close $handle
+# A guide on met1 to met4 that enters more than 5 um into an SRAM that the net has no pin on. Guides to an
+# SRAM's own pins reach into it (124 nets of run 54's database, with the address and clock nets).
+proc crosses_macro {net} {
+    global macro_insts dbu
+    set inset [expr {5 * $dbu}]
+    set own {}
+    foreach iterm [$net getITerms] {
+        lappend own [[$iterm getInst] getName]
+    }
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > 4} {
+            continue
+        }
+        set box [$guide getBox]
+        foreach inst $macro_insts {
+            if {[$inst getName] in $own} {
+                continue
+            }
+            set macro [$inst getBBox]
+            if {[$box xMax] > [$macro xMin] + $inset && [$box xMin] < [$macro xMax] - $inset
+                    && [$box yMax] > [$macro yMin] + $inset && [$box yMin] < [$macro yMax] - $inset} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set across_names [lsort -unique $macro_short_nets]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [crosses_macro $net]} {
+        lappend across_names [$net getName]
+    }
+}
+set across_names [lsort -unique $across_names]
+patch_note "$violations router violations in $router_report, [llength [lsort -unique $macro_short_nets]]\
+    nets shorted with an SRAM, [llength $across_names] nets across an SRAM in all: $across_names"
+
+# ANTENNAS
+# The ECO stage repairs antennas before its detailed route only, and the detailed route leaves some nets over
+# the ratio (43 in run 54). Here the repair reads the routed wires; its diodes are legalized against the rule
+# padding and their nets routed with those across an SRAM.
+set antenna_before [check_antennas -report_file $report_dir/patch_${round}_antennas_before.txt]
+patch_note "$antenna_before nets over the antenna ratio before"
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+global_route -start_incremental -allow_congestion -congestion_iterations 3
+if {$antenna_before > 0 && $round == 1} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30 -allow_congestion
+} elseif {$antenna_before > 0} {
+    # The router's repair passes over a net that has diodes already (GRT-0243: three of the four nets left
+    # after the first round on run 54's database had them). The second round puts a diode beside each gate
+    # that is still over the ratio; legalization places it next to the gate's cell.
+    set pins {}
+    set net_name {}
+    set pin_name {}
+    set handle [open $report_dir/patch_${round}_antennas_before.txt r]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+            set pin_name {}
+        } elseif {[regexp {^  Pin: +(\S+)/(\S+) \(\S+\)$} $line -> inst_name term_name]} {
+            set pin_name [list $net_name $inst_name $term_name]
+        } elseif {[regexp {\(VIOLATED\)} $line]} {
+            if {$pin_name eq {}} {
+                error "patch: a violation without its pin in patch_${round}_antennas_before.txt"
+            }
+            dict set pins $pin_name 1
+        } elseif {![regexp {^\s*$|^    Layer: \S+$|^      (Partial|Cumulative) area ratio: +[0-9.]+$|^      Required ratio: +[0-9.]+ \((Gate|Side|Cumulative|Cumulative side) area\) ?$} $line]} {
+            error "patch: unparsed line in patch_${round}_antennas_before.txt: $line"
+        }
+    }
+    close $handle
+    set diode [[ord::get_db] findMaster $diode_master]
+    set count 0
+    foreach pin [dict keys $pins] {
+        lassign $pin net_name inst_name term_name
+        set gate [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        set inst [odb::dbInst_create $block $diode patch_diode_$count]
+        [$inst findITerm DIODE] connect $net
+        $inst setLocation {*}[$gate getLocation]
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    patch_note "$count diodes beside the gates still over the ratio"
+}
+detailed_placement
+check_placement -verbose
+# Nets that gained a diode or whose cells moved lose their wires, so that the detailed router takes them up
+# again, as in the ECO stage.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name]
+        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set key [$inst getName]
+        if {$changed || ![dict exists $placed_before $key]
+                || [dict get $placed_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            set changed 1
+            break
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched $changed
+}
+patch_note "$touched nets changed by the antenna repair"
+global_route -end_incremental -allow_congestion -congestion_iterations 3
+global_connect
+patch_note "antenna repair done"
+
+# The nets across an SRAM lose their wires and guides and are routed again on their own, with overflow
+# rounds enough to take them round the macros. This is the session's only partial route.
+set routed 0
+foreach name $across_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "patch: net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+    incr routed
+}
+if {$routed > 0} {
+    global_route -allow_congestion -congestion_iterations 30 \
+        -congestion_report_file $report_dir/patch_congestion.rpt
+}
+set still_across {}
+foreach name $across_names {
+    if {[crosses_macro [$block findNet $name]]} {
+        lappend still_across $name
+    }
+}
+patch_note "$routed nets routed again, [llength $still_across] still with guides across an SRAM: $still_across"
+stage_done repair
+
+# DETAILED ROUTE
+# With nothing changed and no router violation left, the round writes its input unchanged, and its router
+# report is the previous one.
+if {$touched + $routed + $violations > 0} {
+    set_thread_count 12
+    detailed_route -output_drc $report_dir/patch_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+    file copy -force $report_dir/$router_report $report_dir/patch_${round}_drc.rpt
+}
+set antenna_after [check_antennas -report_file $report_dir/patch_${round}_antennas.txt]
+patch_note "$antenna_after nets over the antenna ratio after"
+global_connect
+write_db $build_dir/$output_db
+stage_done patch_$round

@@ -100,7 +100,7 @@ failing test.
 | tb/, tests/ | top-level testbench, four-state check, generated cases |
 | model/ | bit-exact reference model, case generator, float and cycle checks |
 | sdc/ | constraints for the func and shift modes |
-| flow/ | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, ECO |
+| flow/ | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, ECO and patch |
 | scripts/ | the project's own checks (floorplan, manufacturability rules, clocks, scan) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, floorplan notes, design review |
