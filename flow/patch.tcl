@@ -127,6 +127,59 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 3
+
+# PORT BUFFERS
+# Every digital port meets a buffer first. The flow inserted none, and 66 ports met logic straight away in
+# run 55 (the reset inputs at their synchronizers, the soft output bus at its registers, ring_out_frame);
+# the hold buffers at the other inputs serve. Those ports had 4.4 ns or more of setup slack and 0.24 ns or
+# more of hold slack in run 54, so a buffer at the pin costs no repair. The first round puts one in, beside
+# the pin; the clock ports have their root buffers from the clock tree stage.
+proc buffer_like {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf_|clkbuf_|dlygate|dlymetal|clkdlybuf|diode_)} [[$inst getMaster] getName]]
+}
+set port_buffers 0
+if {$round == 1} {
+    set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            incr logic [expr {![buffer_like [$iterm getInst]]}]
+        }
+        if {$logic == 0} {
+            continue
+        }
+        if {[$bterm getIoType] ni {INPUT OUTPUT}} {
+            error "patch: port [$bterm getName] is [$bterm getIoType]"
+        }
+        # The port keeps its net and that net's name; the cells on it move to a new net behind the buffer.
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+        set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+    }
+    patch_note "$port_buffers port buffers"
+}
+
 if {$antenna_before > 0 && $round == 1} {
     repair_antennas $diode_master -iterations 1 -ratio_margin 30 -allow_congestion
 } elseif {$antenna_before > 0} {
@@ -192,7 +245,7 @@ foreach net [$block getNets] {
     }
     incr touched $changed
 }
-patch_note "$touched nets changed by the antenna repair"
+patch_note "$touched nets changed by the port buffers and the antenna repair"
 global_route -end_incremental -allow_congestion -congestion_iterations 3
 global_connect
 patch_note "antenna repair done"
