@@ -35,14 +35,8 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns before" $setup_slack $hold_slack]
 
 # CELLS AND NETS BEFORE
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
+source [file join $root flow changed_nets.tcl]
+set snapshot [layout_snapshot $block]
 
 # DETOURED NETS
 # The overflow rounds of global routing rip up whatever crosses a full tile and route it again around the
@@ -178,28 +172,7 @@ check_placement -verbose
 eco_note "legalized"
 
 # Nets whose pins changed or moved lose their wires, so that the router takes them up again.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name]
-        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set key [$inst getName]
-        if {$changed || ![dict exists $placed_before $key]
-                || [dict get $placed_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            set changed 1
-            break
-        }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched $changed
-}
+set touched [drop_changed_wires $block $snapshot]
 puts "eco: $touched nets to route again"
 eco_note "wires removed"
 # Each global_route call sets its own overflow rounds, 50 unless given. In run 51 the incremental route of

@@ -118,14 +118,8 @@ patch_note "$violations router violations in $router_report, [llength [lsort -un
 # padding and their nets routed with those across an SRAM.
 set antenna_before [check_antennas -report_file $report_dir/patch_${round}_antennas_before.txt]
 patch_note "$antenna_before nets over the antenna ratio before"
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
+source [file join $root flow changed_nets.tcl]
+set snapshot [layout_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 
 # PORT BUFFERS
@@ -221,31 +215,10 @@ if {$antenna_before > 0 && $round == 1} {
 }
 detailed_placement
 check_placement -verbose
-# Nets that gained a diode or whose cells moved lose their wires, so that the detailed router takes them up
-# again, as in the ECO stage.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name]
-        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set key [$inst getName]
-        if {$changed || ![dict exists $placed_before $key]
-                || [dict get $placed_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            set changed 1
-            break
-        }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched $changed
-}
-patch_note "$touched nets changed by the port buffers and the antenna repair"
+# Nets that gained a buffer or a diode, or whose cells moved, lose their wires, so that the detailed router
+# takes them up again, as in the ECO stage.
+set touched [drop_changed_wires $block $snapshot]
+patch_note "$touched nets changed"
 global_route -end_incremental -allow_congestion -congestion_iterations 3
 global_connect
 patch_note "antenna repair done"

@@ -9,8 +9,10 @@ INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock
     flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/rule_padding.tcl sdc/mud.sdc
+INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/changed_nets.tcl \
+    flow/rule_padding.tcl sdc/mud.sdc
+INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/changed_nets.tcl \
+    flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_finish := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
 
 .PHONY: cts grt route eco patch finish
