@@ -515,3 +515,57 @@ flow unless a later row carries it.
      - 4 router shorts, LVS faults at two SRAMs (DRC deck not ended); 43 antenna nets
      -
      - 009-eco-detours-and-clock-slew.rst
+   * - 56
+     - ECO stage as landed (no clock buffers) on run 47
+     -
+     -
+     -
+     -
+     - 8 shorts after 64 passes (the same two nets across two SRAMs); 39 antenna nets
+     -
+     - 010-patch-stage.rst
+   * - 57
+     - patch stage, two rounds, on run 54's ECO database (own folder), then finish; sign-off's antenna, routing, lvs and drc on its GDS
+     -
+     -
+     -
+     -
+     - 0 after both rounds; 0 antenna nets; drc, lvs, routing and antenna pass
+     -
+     - 010-patch-stage.rst
+   * - 58
+     - patch round 1 with port buffers on run 54's ECO database (own folder)
+     -
+     -
+     -
+     -
+     - 0; 4 antenna nets; 72 port buffers
+     -
+     - 010-patch-stage.rst
+   * - 59
+     - patch stage on run 56 (72 port buffers, two nets routed again, diodes), then finish
+     - -0.62 (flow's report)
+     - -1.23 (flow's report)
+     - 0.01 (flow's report)
+     -
+     - 0 after both rounds; 0 antenna nets
+     -
+     - 010-patch-stage.rst
+   * - 60
+     - full sign-off on run 59's GDS, with --record: SIGNOFF OPEN (size, slack, clocks, electrical open; 25 checks pass)
+     - -0.618
+     - -1.237
+     - 0.012
+     -
+     - drc, lvs, routing and antenna pass
+     - 1,215,710
+     - 010-patch-stage.rst
+   * - 61
+     - clock tree stage with 30-sink clusters within 150 um (probe, own folder): clk 4.54 to 5.54 ns, skew 0.99 ns, 5,906 pins over 0.15 ns at tt; not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     - 010-patch-stage.rst

@@ -9,34 +9,32 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 54, the routed layout with fill after the ECO stage: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 59, the routed layout after the patch stage: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The ECO stage now runs to its end (run 54), and
-sign-off has judged its GDS (run 55) in every check but drc, record and the
-function checks that the RTL alone decides (bench, coverage, mutants, rtl;
-CI runs them). The DRC deck had not ended when the session landed; the only full run on a routed GDS is still
-run 49's (SIGNOFF FAIL; DRC and LVS passed there). `make signoff` has not
-been run from a clean checkout to its end.
+**Status: not signed off.** The last full sign-off run (run 60, on run 59's
+GDS) ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, routing,
+antenna, equiv, gatesim, crossings, bench, coverage, mutants, power and ir;
+size, slack, clocks and electrical are open. That run was made from the
+build folder's stages, not by `make signoff` from a clean checkout, which
+has not been run to its end.
 
-- Run 55 against run 49: setup -0.61 ns on 2 endpoints (was -2.61 ns on 255,
-  TNS -143.8 ns), 95 slew pins at ss (was 665, worst 1.60 ns instead of
-  5.79 ns), 1 capacitance pin (was 5), 43 antenna nets (was 129). Shift-mode
-  hold into the synchronizers is met: the shift SDC now has the func SDC's
-  hold exception between clk and ring_clk.
-- The ECO stage routes the detoured signal nets again on their own (669
-  nets, guides 801 to 535 mm) and gives every incremental route three
-  overflow rounds: its repair stage took 379 s instead of 3,686 s. Its
-  detailed route left 4 met2 shorts of two nets across two SRAMs after 64
-  passes, and sign-off's routing check fails on them; the decks have not yet
-  judged them. Run 55's verdict is SIGNOFF FAIL.
-- Run 54 also put clock buffers over the far sinks of six clock nets for
-  clock-pin slew. That made things worse (391 ps at tt on 54 pins, clk skew
-  1.39 ns at ss, port skew 0.80 ns, hold misses of up to -0.36 ns into the
-  ring node's input registers), and the flow no longer does it. The build
-  folder's database still has them.
-- Own checks on run 54's database: scan shift passes through all nine
-  chains; rules 2 and 3 have no departure, rule 1 has 3,060; the clock check
-  passes at ff and fails at ss and tt.
+- Setup -0.618 ns at ss on 8 of 28,302 endpoints (1.237 ns in all), from
+  gen_bank[2]'s dout0[11] to engine_bank_read_data[59]_reg. Hold is met at
+  every corner in both modes.
+- 97 pins over the 0.75 ns slew limit at ss (worst 1.596 ns), 2 at tt; one
+  pin over its capacitance limit at ss. Every port now meets a buffer first.
+- Clock-pin slew at tt 315.22 ps against 150 ps on 34 of 13,969 pins; port
+  skew passes. Own clock check: clk 4.06 to 4.96 ns and skew 0.90 ns at ss
+  against 3.5 and 0.6 ns; tt and ff pass.
+- A patch stage after the ECO stage, in sessions of its own, routes nets
+  across an SRAM again, repairs the antennas left after the ECO's route and
+  puts a buffer at each port that met logic directly (72). It took the ECO's
+  8 router shorts and 39 antenna nets to none (run 59).
+- Own checks on run 59's database: scan shift passes through all nine
+  chains; rules 2 and 3 have no departure, rule 1 has 2,494 (met1 and met2
+  near the pins of trunk clock nets).
+- size: 119,970 cells against the locked limits' 111,000; the requirements
+  plan about 37,000, which the locked figure does not match either.
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
@@ -48,25 +46,25 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -0.61 ns, 2 endpoints, TNS -0.63 ns (missed; run 49: -2.61 ns, 255 endpoints) | run 55 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -0.618 ns, 8 endpoints, TNS -1.237 ns (missed; run 49: -2.61 ns, 255 endpoints) | run 60 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold, func mode (all corners) | >= 0 | -0.36 ns at ss, -0.16 ns at ff, 5 to 9 endpoints from ring_in_data (missed; met in run 49) | run 55 |
-| hold, shift mode | >= 0 | as func mode; the 90 synchronizer misses of run 49 are gone (missed) | run 55 |
+| hold, func mode (all corners) | >= 0 | +0.012 ns | run 60 |
+| hold, shift mode | >= 0 | met at every corner | run 60 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.39 / 4.05 to 5.45 ns (missed; run 47: 0.91 / 4.07 to 4.98 ns) | run 54 |
-| clock-pin slew (tt) | 150 ps | 391.01 ps on 54 pins (missed; run 49: 312.67 ps on 34) | run 55 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.90 / 4.06 to 4.96 ns (missed); tt 0.49 / 2.77 ns and ff pass | run 59 |
+| clock-pin slew (tt) | 150 ps | 315.22 ps on 34 pins (missed) | run 60 |
 | global route overflow | 0 | 0 | run 46 |
-| detailed route violations | 0 | 4 after the ECO stage (met2 shorts of two nets across two SRAMs; run 47: 0) | run 54 |
-| antenna | 0 nets | 43 nets (missed; run 49: 129) | run 55 |
-| static IR drop | 3% per rail | passes (run 49: 0.085% on VDD and VSS) | run 55 |
-| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,060 (missed; run 49: 2,218) | run 54 |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 54 |
-| bench, coverage, mutants | pass | pass | run 49 |
-| sign-off logic checks on the routed netlist | pass | gatesim, equiv, structure, crossings pass (rtl: run 49) | run 55 |
-| DRC, LVS (sign-off) | pass | LVS: 923 faults at two SRAMs' edges from the same shorts (missed); DRC not ended on this GDS (run 49: both pass) | run 55 |
-| routing (sign-off) | pass | 4 met2 shorts of two nets with two SRAMs (missed; run 49: pass) | run 55 |
+| detailed route violations | 0 | 0 after the patch stage (the ECO stage left 8 shorts of two nets across two SRAMs) | run 59 |
+| antenna | 0 nets | 0 | run 60 |
+| static IR drop | 3% per rail | passes | run 60 |
+| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 2,494 (missed) | run 59 |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 59 |
+| bench, coverage, mutants | pass | pass | run 60 |
+| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 60 |
+| DRC, LVS (sign-off) | pass | pass | run 60 |
+| routing (sign-off) | pass | pass | run 60 |
 
 ## RTL freeze
 
