@@ -130,7 +130,12 @@ What is next
 * Clock tree stage: the ten stages at ss, and the gated branches (K-best
   LLR, lane, reader), which the tree builder starts from their gates and
   does not balance against the register tree.
-* A sizing round on the final parasitics for the 97 slew pins and the
-  setup miss into engine_bank_read_data[59]_reg, before the patch stage's
-  detailed route.
+* A repair round on extracted parasitics of the ECO stage's result, before
+  the patch stage's detailed route. The worst slew pins lie on wire14720, a
+  clkbuf_1 that the ECO stage's repair_design put on a 614 um net (it is
+  not in the route stage's database): the route stage's SPEF has no
+  parasitics for a new net, so the repair sized it as if it drove nothing,
+  as happened to the clock buffers of run 54. Other slew pins lie on nets
+  with many antenna diodes (ANTENNA_626 to ANTENNA_638 on one net). The
+  setup miss into engine_bank_read_data[59]_reg wants the same round.
 * Rule 1: met1 and met2 near the pins of trunk clock nets.
