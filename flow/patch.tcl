@@ -13,15 +13,26 @@ file mkdir $report_dir
 # routes every net ever added again, and the antenna repair after it crashed (run 53). In a new session the
 # router loads every net's guides from the database.
 # The stage runs in two rounds, each a session of its own: the first repairs from the ECO stage's database,
-# the second from the first's, and writes the stage's database.
+# the second from the first's, and writes the stage's database. Between them a third session extracts the
+# first round's parasitics for the second's timing repair (PATCH_ROUND=parasitics).
 set round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
-if {$round ni {1 2}} {
-    error "patch: PATCH_ROUND must be 1 or 2, not $round"
+if {$round ni {1 parasitics 2}} {
+    error "patch: PATCH_ROUND must be 1, parasitics or 2, not $round"
 }
 set input_db [expr {$round == 1 ? "5_eco.odb" : "5_patch_1.odb"}]
 set output_db [expr {$round == 1 ? "5_patch_1.odb" : "5_patch.odb"}]
 set router_report [expr {$round == 1 ? "eco_drc.rpt" : "patch_1_drc.rpt"}]
 read_db $build_dir/$input_db
+# Extraction drops the router's patches, so this session writes the parasitics only, never the database.
+if {$round eq "parasitics"} {
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $build_dir/5_patch_1_$corner.spef
+    }
+    stage_done patch_parasitics
+    exit
+}
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_flow_sdc
@@ -121,6 +132,28 @@ patch_note "$antenna_before nets over the antenna ratio before"
 source [file join $root flow changed_nets.tcl]
 set snapshot [layout_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations 3
+
+# TIMING REPAIR
+# The ECO stage repairs on the route stage's parasitics, which have none for the nets that its own repair
+# makes: it put a clkbuf_1 (wire14720) on a 614 um net, the worst of 97 slew pins at ss in run 60. The second
+# round repairs again on the extracted parasitics of the first round's result. New nets have no parasitics
+# here either: with every buffer allowed, the repair put two more clkbuf_1 on that net, and setup after
+# routing and extraction fell from -0.62 to -0.88 ns (run 62). Without the 1x and 2x buffers it reached
+# +0.03 ns, and the slew pins at ss fell from 97 to 44 (run 63, the flow's own report).
+if {$round == 2} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/5_patch_1_$corner.spef
+    }
+    patch_note [format "setup slack %.3f ns, hold slack %.3f ns before the repair" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    # New buffers have no parasitics here, so the repair would size them as if they drove nothing.
+    set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+    repair_design
+    repair_timing -setup -setup_margin 0.02 -skip_buffering
+    repair_timing -hold -hold_margin 0.02
+    patch_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, new nets without parasitics" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # PORT BUFFERS
 # Every digital port meets a buffer first. The flow inserted none, and 66 ports met logic straight away in

@@ -3,7 +3,8 @@
 # Same scheme as the stages above: each reads the previous stage's database from build/mud and
 # runs again only when a checksum in its stamp changes. The ECO stage repairs what the route
 # stage's extracted timing still shows and passes the database on unchanged when nothing is left;
-# the patch stage mends its last routing faults (antennas, nets across an SRAM) in a session of its own.
+# the patch stage mends its last routing faults (antennas, nets across an SRAM, port buffers) and
+# repairs timing once more on extracted parasitics, in sessions of their own.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
@@ -53,6 +54,8 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
 $(BUILD_DIR)/5_patch.odb: $(STAMP_DIR)/patch.sum
 	PATCH_ROUND=1 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_1.log 2>&1 || { tail -20 $(LOG_DIR)/patch_1.log; false; }
 	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_1.log
+	PATCH_ROUND=parasitics $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/patch_parasitics.log; false; }
+	@grep -E '^STAGE' $(LOG_DIR)/patch_parasitics.log
 	PATCH_ROUND=2 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_2.log 2>&1 || { tail -20 $(LOG_DIR)/patch_2.log; false; }
 	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_2.log
 
