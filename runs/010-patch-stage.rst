@@ -1,8 +1,8 @@
 Patch stage: nets across SRAMs, antennas and port buffers
 =========================================================
 
-Runs 56 to 61. Runs 56, 59 and 60 ran in build/ with the committed flow of
-their time; runs 57, 58 and 61 ran in folders of their own (MUD_RUN_DIR),
+Runs 56 to 63. Runs 56, 59 and 60 ran in build/ with the committed flow of
+their time; runs 57, 58, 61, 62 and 63 ran in folders of their own (MUD_RUN_DIR),
 the first two on a copy of run 54's ECO database. After run 59 the ECO and
 patch stages took their loop over changed nets from one shared file
 (flow/changed_nets.tcl); a probe on run 59's database gave the same
@@ -124,18 +124,66 @@ stage's own estimate: clk 4.54 to 5.54 ns and skew 0.99 ns (the stage's report o
 run 47's tree: 4.30 to 5.25 ns, 0.95 ns), and 5,906 clock pins over 0.15 ns of slew at tt
 against 87. It is not taken.
 
+Run 62: a timing repair in round 2 (probe)
+------------------------------------------
+
+A probe of the repair round named below, on run 59's first-round database,
+in a folder of its own and with a copy of the flow that is not committed: a
+third session extracted the first round's parasitics, and round 2 read them
+and ran repair_design, a sizing-only setup repair and a hold repair before
+its diodes and detailed route. Before routing the repair read setup -0.615 to
++0.026 ns (8 cells resized and 4 buffers for slew, 5 cells sized for setup, 3
+hold buffers); 48 nets changed, the router was clean after 6 passes, no
+antenna net was left (1,270 s). After finish, the flow's own report read
+setup -0.88 ns on the same endpoint and a worst slew of 1.51 ns: the repair
+sized wire14720 up to buf_8 but put two new clkbuf_1 (wire14735, wire14736)
+on the same long net, again with no parasitics for their nets. The path
+itself runs from gen_bank[2]'s dout0[11], launched on the falling clock edge,
+through 19 wire buffers (17 before this repair) across the die to engine_bank_read_data[59]_reg.
+It is not taken.
+
+Run 63: the timing repair without the smallest buffers
+-------------------------------------------------------
+
+Run 62 again, with buf_1, buf_2, clkbuf_1 and clkbuf_2 kept out of the
+repair, since new nets have no parasitics there. Before routing: setup
+-0.615 to +0.032 ns (8 cells resized and 3 buffers for slew, 1 cell sized
+for setup, 3 hold buffers); 55 nets changed; the router was clean after its
+passes and no antenna net was left (1,210 s). After finish, the flow's own
+report read setup +0.03 ns with no endpoint missing, hold +0.02 ns, 44 slew
+pins at ss (97 in run 59) and no capacitance miss. This is now the flow's
+second round, after a session that extracts the first round's parasitics.
+
+Sign-off on run 63's GDS, every check that the layout decides, in two runs
+side by side (drc alone with -j 3, the rest with -j 8):
+
+* setup +0.026 ns and hold +0.020 ns: slack passes at every corner in both
+  modes (its only failure is that the pending row mud:slack has nothing
+  left to cover);
+* electrical: 44 pins over the 0.75 ns slew limit at ss (worst _223304_/B
+  and the diodes ANTENNA_637 and ANTENNA_638 on its net, 1.028 ns); tt,
+  ff and capacitance pass;
+* clocks: clock-pin slew at tt 315.22 ps on 34 pins, as in run 60;
+* lvs, routing, antenna, equiv, gatesim, crossings, structure, placement,
+  grid, power (216.1 mW), ir, parasitics, corners, macros, sdc,
+  constrained and exceptions pass.
+
+The drc run had not ended when the session had to land, and the landing
+stopped it: DRC of run 63's GDS is not known. The last DRC pass is run 60's,
+on the GDS before this repair (55 nets apart). The figures of run 63 are not
+recorded in runs/signoff.csv, which holds run 60's full run.
+
 What is next
 ------------
 
 * Clock tree stage: the ten stages at ss, and the gated branches (K-best
   LLR, lane, reader), which the tree builder starts from their gates and
   does not balance against the register tree.
-* A repair round on extracted parasitics of the ECO stage's result, before
-  the patch stage's detailed route. The worst slew pins lie on wire14720, a
-  clkbuf_1 that the ECO stage's repair_design put on a 614 um net (it is
-  not in the route stage's database): the route stage's SPEF has no
-  parasitics for a new net, so the repair sized it as if it drove nothing,
-  as happened to the clock buffers of run 54. Other slew pins lie on nets
-  with many antenna diodes (ANTENNA_626 to ANTENNA_638 on one net). The
-  setup miss into engine_bank_read_data[59]_reg wants the same round.
+* A full sign-off run on the flow as landed, DRC included (run 63's GDS
+  has not been through the DRC deck).
+* The remaining slew pins at ss (44 in run 63): nets with many antenna
+  diodes (ANTENNA_626 to ANTENNA_638 on one net) and wire buffers of long
+  nets. In run 60 the worst lay on wire14720, a clkbuf_1 that the ECO
+  stage's repair_design put on a 614 um net without parasitics; run 63's
+  second round answers that.
 * Rule 1: met1 and met2 near the pins of trunk clock nets.

@@ -569,3 +569,21 @@ flow unless a later row carries it.
      -
      -
      - 010-patch-stage.rst
+   * - 62
+     - patch round 2 with a timing repair on the first round's extracted parasitics (probe, own folder, flow not committed), then finish; not taken
+     - -0.88 (flow's report)
+     -
+     -
+     -
+     - 0; 0 antenna nets
+     -
+     - 010-patch-stage.rst
+   * - 63
+     - as run 62 without the 1x and 2x buffers in the repair (now the flow's round 2), then finish; sign-off on its GDS without drc (stopped at landing) and the RTL checks
+     - +0.026
+     - 0
+     - 0.020
+     -
+     - 0; 0 antenna nets; lvs, routing and antenna pass; DRC not known
+     - about 1,215,800
+     - 010-patch-stage.rst

@@ -14,22 +14,25 @@ The picture shows run 59, the routed layout after the patch stage: cells (orange
 **Status: not signed off.** The last full sign-off run (run 60, on run 59's
 GDS) ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, routing,
 antenna, equiv, gatesim, crossings, bench, coverage, mutants, power and ir;
-size, slack, clocks and electrical are open. That run was made from the
-build folder's stages, not by `make signoff` from a clean checkout, which
-has not been run to its end.
+size, slack, clocks and electrical are open. The patch stage then gained a
+timing repair on extracted parasitics (run 63). Sign-off on run 63's GDS,
+every check but drc and the RTL checks, passes slack (setup +0.026 ns, hold
++0.020 ns), lvs, routing and antenna; electrical and clocks stay open, and
+its DRC run was stopped at landing, so DRC of the flow as landed is not
+known. No run was made by `make signoff` from a clean checkout to its end.
 
-- Setup -0.618 ns at ss on 8 of 28,302 endpoints (1.237 ns in all), from
-  gen_bank[2]'s dout0[11] to engine_bank_read_data[59]_reg. Hold is met at
-  every corner in both modes.
-- 97 pins over the 0.75 ns slew limit at ss (worst 1.596 ns), 2 at tt; one
-  pin over its capacitance limit at ss. Every port now meets a buffer first.
+- Slew: 44 pins over the 0.75 ns limit at ss (worst 1.028 ns, on a net with
+  antenna diodes) in run 63; 97 in run 60. tt and capacitance pass in run
+  63. Every port meets a buffer first.
 - Clock-pin slew at tt 315.22 ps against 150 ps on 34 of 13,969 pins; port
   skew passes. Own clock check: clk 4.06 to 4.96 ns and skew 0.90 ns at ss
   against 3.5 and 0.6 ns; tt and ff pass.
 - A patch stage after the ECO stage, in sessions of its own, routes nets
-  across an SRAM again, repairs the antennas left after the ECO's route and
-  puts a buffer at each port that met logic directly (72). It took the ECO's
-  8 router shorts and 39 antenna nets to none (run 59).
+  across an SRAM again, repairs the antennas left after the ECO's route,
+  puts a buffer at each port that met logic directly (72) and repairs
+  timing once more on extracted parasitics. It took the ECO's 8 router
+  shorts and 39 antenna nets to none (run 59), and setup from -0.62 to
+  +0.03 ns (run 63).
 - Own checks on run 59's database: scan shift passes through all nine
   chains; rules 2 and 3 have no departure, rule 1 has 2,494 (met1 and met2
   near the pins of trunk clock nets).
@@ -46,25 +49,25 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -0.618 ns, 8 endpoints, TNS -1.237 ns (missed; run 49: -2.61 ns, 255 endpoints) | run 60 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.026 ns (run 60, before the patch stage's timing repair: -0.618 ns on 8 endpoints) | run 63 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold, func mode (all corners) | >= 0 | +0.012 ns | run 60 |
-| hold, shift mode | >= 0 | met at every corner | run 60 |
+| hold, func mode (all corners) | >= 0 | +0.020 ns | run 63 |
+| hold, shift mode | >= 0 | met at every corner | run 63 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
 | clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.90 / 4.06 to 4.96 ns (missed); tt 0.49 / 2.77 ns and ff pass | run 59 |
 | clock-pin slew (tt) | 150 ps | 315.22 ps on 34 pins (missed) | run 60 |
 | global route overflow | 0 | 0 | run 46 |
 | detailed route violations | 0 | 0 after the patch stage (the ECO stage left 8 shorts of two nets across two SRAMs) | run 59 |
-| antenna | 0 nets | 0 | run 60 |
+| antenna | 0 nets | 0 | runs 60, 63 |
 | static IR drop | 3% per rail | passes | run 60 |
 | manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 2,494 (missed) | run 59 |
 | scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 59 |
 | bench, coverage, mutants | pass | pass | run 60 |
 | sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 60 |
-| DRC, LVS (sign-off) | pass | pass | run 60 |
-| routing (sign-off) | pass | pass | run 60 |
+| DRC, LVS (sign-off) | pass | pass (run 60); LVS passes on run 63's GDS, its DRC is not known | runs 60, 63 |
+| routing (sign-off) | pass | pass | runs 60, 63 |
 
 ## RTL freeze
 
