@@ -149,6 +149,60 @@ if {$round == 2} {
     # New buffers have no parasitics here, so the repair would size them as if they drove nothing.
     set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
     repair_design
+    # On extracted parasitics, repair_design finds the nets over the slew limit, but it places its buffers by
+    # its own wire estimate, which saw no need on most of them: 44 pins stayed over 0.75 ns at ss at the same
+    # slews before and after it (run 63; worst 1.03 ns on a 13-diode test-mode net driven by a buf_16). With
+    # a 30% margin for every net it resized 4,150 cells and changed 18,348 nets (run 64, stopped). Here only
+    # the nets still over the SDC's limit at some corner are repaired again, each with that margin.
+    set slew_limit {}
+    set handle [open [file join $root sdc mud.sdc] r]
+    regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} [read $handle] -> slew_limit
+    close $handle
+    if {$slew_limit eq {}} {
+        error "patch: no set_max_transition for the design in sdc/mud.sdc"
+    }
+    set slow_nets {}
+    set macro_pins 0
+    foreach corner $corners {
+        set report $report_dir/patch_2_slew_$corner.rpt
+        report_check_types -max_slew -violators -corner $corner -digits 4 > $report
+        set handle [open $report r]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+                if {$slew <= $slew_limit} {
+                    # Over the SRAM's own 0.04 ns only: sign-off holds those pins to the SDC's limit.
+                    incr macro_pins
+                    continue
+                }
+                set pin [get_pins -quiet $name]
+                set bterm [$block findBTerm $name]
+                if {$pin eq {} && $bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                    # A port: its net is taken through the pin that drives it.
+                    foreach iterm [[$bterm getNet] getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                        }
+                    }
+                }
+                if {$pin eq {}} {
+                    error "patch: pin $name of $report is not in the design"
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq {}} {
+                    error "patch: pin $name of $report has no net"
+                }
+                dict set slow_nets [get_full_name $net] $net
+            } elseif {![regexp {^\s*$|^max slew$|^Pin +Limit +Slew +Slack$|^-+$} $line]} {
+                error "patch: unparsed line in $report: $line"
+            }
+        }
+        close $handle
+    }
+    foreach name [lsort [dict keys $slow_nets]] {
+        rsz::repair_net_cmd [dict get $slow_nets $name] 0 30 0
+    }
+    patch_note "[dict size $slow_nets] nets over the slew limit of $slew_limit ns repaired again with a 30% margin\
+        ($macro_pins SRAM pin reports under it left): [lsort [dict keys $slow_nets]]"
     repair_timing -setup -setup_margin 0.02 -skip_buffering
     repair_timing -hold -hold_margin 0.02
     patch_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, new nets without parasitics" \
@@ -205,6 +259,19 @@ if {$round == 1} {
         incr port_buffers
     }
     patch_note "$port_buffers port buffers"
+}
+
+# CLOCK LEAF SPLITS
+# Registers far from their leaf buffer on a leaf net with a slow routed wire get a leaf buffer of their own
+# (flow/clock_split.tcl). The thresholds come from run 63: the five leaf nets whose pins missed the clock-pin
+# slew limit had routed wire RC products of 55 to 161 ps on the ECO stage's database, and the farthest pin of
+# a leaf net that met it lay 150 um or less from its buffer on most nets. The limit of 40 ps leaves a margin
+# under the lowest of the five; pins within 100 um of each other share a buffer.
+set clock_splits 0
+if {$round == 1} {
+    source [file join $root flow clock_split.tcl]
+    set clock_splits [split_far_clock_groups $block [far_clock_groups $block 40 150 100] sky130_fd_sc_hd__clkbuf_8]
+    patch_note "$clock_splits clock leaf buffers for far registers"
 }
 
 if {$antenna_before > 0 && $round == 1} {

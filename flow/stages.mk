@@ -4,7 +4,8 @@
 # runs again only when a checksum in its stamp changes. The ECO stage repairs what the route
 # stage's extracted timing still shows and passes the database on unchanged when nothing is left;
 # the patch stage mends its last routing faults (antennas, nets across an SRAM, port buffers) and
-# repairs timing once more on extracted parasitics, in sessions of their own.
+# repairs timing once more on extracted parasitics, in sessions of their own; the reroute stage routes
+# again the nets that the patch stage's router left faults on.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
@@ -13,16 +14,19 @@ INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/r
 INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/changed_nets.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/changed_nets.tcl \
+    flow/clock_split.tcl flow/rule_padding.tcl sdc/mud.sdc
+INPUTS_reroute := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/reroute.tcl flow/changed_nets.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_finish := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
+INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
 
-.PHONY: cts grt route eco patch finish
+.PHONY: cts grt route eco patch reroute finish
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 patch: $(BUILD_DIR)/5_patch.odb
+reroute: $(BUILD_DIR)/5_reroute.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/3_place.odb
@@ -30,7 +34,8 @@ $(STAMP_DIR)/grt.sum: $(BUILD_DIR)/4_cts.odb
 $(STAMP_DIR)/route.sum: $(BUILD_DIR)/5_1_grt.odb
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/5_route.odb
 $(STAMP_DIR)/patch.sum: $(BUILD_DIR)/5_eco.odb
-$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_patch.odb
+$(STAMP_DIR)/reroute.sum: $(BUILD_DIR)/5_patch.odb
+$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_reroute.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; false; }
@@ -58,6 +63,10 @@ $(BUILD_DIR)/5_patch.odb: $(STAMP_DIR)/patch.sum
 	@grep -E '^STAGE' $(LOG_DIR)/patch_parasitics.log
 	PATCH_ROUND=2 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_2.log 2>&1 || { tail -20 $(LOG_DIR)/patch_2.log; false; }
 	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_2.log
+
+$(BUILD_DIR)/5_reroute.odb: $(STAMP_DIR)/reroute.sum
+	$(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute.log 2>&1 || { tail -20 $(LOG_DIR)/reroute.log; false; }
+	@grep -E '^(STAGE|reroute:)' $(LOG_DIR)/reroute.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds &: $(STAMP_DIR)/finish.sum
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -20 $(LOG_DIR)/finish.log; false; }
