@@ -587,3 +587,66 @@ flow unless a later row carries it.
      - 0; 0 antenna nets; lvs, routing and antenna pass; DRC not known
      - about 1,215,800
      - 010-patch-stage.rst
+   * - 64
+     - patch stage with clock leaf splits (11 buffers) and a 30% slew margin for every net in round 2 (probe, own folder, on run 56's ECO database): 18,348 nets changed, stopped in round 2's route; not taken
+     -
+     -
+     -
+     -
+     - round 1: 0
+     -
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 65
+     - sign-off drc on run 63's GDS
+     -
+     -
+     -
+     -
+     - drc passes
+     -
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 66
+     - ECO stage again (its stamp changed with the shared procedures): database byte for byte run 56's
+     -
+     -
+     -
+     -
+     - 8 shorts, as run 56
+     -
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 67
+     - patch round 2 with the margin for the nets still over the slew limit only (probe, own folder): 23 nets; stopped at 5 violations after 57 passes, where run 68 stood pass for pass
+     - +0.033 before routing (flow's estimate)
+     -
+     - 0.021 (flow's estimate)
+     -
+     -
+     -
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 68
+     - patch stage in build/ (round 1 byte for byte run 64's): round 2 left 5 shorts of 3 nets with u_sm_buffer0 and 2 antenna nets; finish stopped at its picture
+     -
+     -
+     -
+     -
+     - 5 shorts; 2 antenna nets
+     -
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 69
+     - new reroute stage on run 68, then finish
+     - -0.097 (flow's report)
+     - -0.21
+     - 0.02
+     -
+     - 1 short (net9484 across u_sm_buffer1); 3 antenna nets
+     - 1,216,200
+     - 011-clock-leaves-slew-and-reroute.rst
+   * - 70
+     - full sign-off on run 69's GDS (-j 8, --record): SIGNOFF FAIL, 21 pass; routing, antenna, drc, lvs, slack fail; size, clocks (163.67 ps on 13 pins), electrical (1 pin) open
+     - -0.098
+     - -0.22
+     - 0.018
+     -
+     - drc, lvs, routing fail on net9484's short; 3 antenna nets
+     - 1,216,200
+     - 011-clock-leaves-slew-and-reroute.rst

@@ -9,33 +9,35 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 59, the routed layout after the patch stage: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 69, the routed layout after the reroute stage: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The last full sign-off run (run 60, on run 59's
-GDS) ends SIGNOFF OPEN: 25 checks pass, among them drc, lvs, routing,
-antenna, equiv, gatesim, crossings, bench, coverage, mutants, power and ir;
-size, slack, clocks and electrical are open. The patch stage then gained a
-timing repair on extracted parasitics (run 63). Sign-off on run 63's GDS,
-every check but drc and the RTL checks, passes slack (setup +0.026 ns, hold
-+0.020 ns), lvs, routing and antenna; electrical and clocks stay open, and
-its DRC run was stopped at landing, so DRC of the flow as landed is not
-known. No run was made by `make signoff` from a clean checkout to its end.
+**Status: not signed off.** The last full sign-off run (run 70, on run 69's
+GDS, the flow as landed) ends SIGNOFF FAIL: slack, antenna, routing, lvs
+and drc fail; size, clocks and electrical are open. The other 21 pass:
+lock, design, structure, equiv, crossings, placement, gatesim, bench,
+coverage, mutants, rtl, grid, macros, parasitics, corners, power, ir,
+exceptions, constrained, sdc and goals. Every
+miss is now listed in `signoff/pending`. No run was made by `make signoff`
+from a clean checkout to its end.
 
-- Slew: 44 pins over the 0.75 ns limit at ss (worst 1.028 ns, on a net with
-  antenna diodes) in run 63; 97 in run 60. tt and capacitance pass in run
-  63. Every port meets a buffer first.
-- Clock-pin slew at tt 315.22 ps against 150 ps on 34 of 13,969 pins; port
-  skew passes. Own clock check: clk 4.06 to 4.96 ns and skew 0.90 ns at ss
-  against 3.5 and 0.6 ns; tt and ff pass.
-- A patch stage after the ECO stage, in sessions of its own, routes nets
-  across an SRAM again, repairs the antennas left after the ECO's route,
-  puts a buffer at each port that met logic directly (72) and repairs
-  timing once more on extracted parasitics. It took the ECO's 8 router
-  shorts and 39 antenna nets to none (run 59), and setup from -0.62 to
-  +0.03 ns (run 63).
-- Own checks on run 59's database: scan shift passes through all nine
-  chains; rules 2 and 3 have no departure, rule 1 has 2,494 (met1 and met2
-  near the pins of trunk clock nets).
+- Setup -0.098 ns at ss on 5 endpoints (TNS -0.22 ns) in the K-best list;
+  hold met at every corner (run 63: setup +0.026 ns).
+- One met2 short of net9484 with u_sm_buffer1, which lvs and drc also find, and 3
+  nets over the antenna ratio: faults of the new reroute stage, which
+  routes the patch stage's faulty nets again but looks for SRAM crossings
+  only in the router's report and repairs antennas before its route.
+- Slew: one pin over the 0.75 ns limit at ss (scan_out[6], 0.759 ns); run
+  63: 44 pins, 1.028 ns at most.
+- Clock-pin slew at tt 163.67 ps against 150 ps on 13 of 13,969 pins (runs
+  60 and 63: 315.22 ps on 34). Own clock check: clk 4.06 to 5.01 ns and
+  skew 0.95 ns at ss against 3.5 and 0.6 ns; tt and ff pass.
+- The patch stage splits the far registers of slow clock leaf nets onto
+  leaf buffers of their own (11) and repairs again, with a margin, the
+  nets still over the slew limit after its timing repair (23).
+- Own checks on run 69's database: scan shift passes through all nine
+  chains; rules 2 and 3 have no departure, rule 1 has 3,347 (run 59:
+  2,494), raised by three leaf buffers that the splits left with no
+  register.
 - size: 119,970 cells against the locked limits' 111,000; the requirements
   plan about 37,000, which the locked figure does not match either.
 - RTL freeze is declared (below).
@@ -49,25 +51,25 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.026 ns (run 60, before the patch stage's timing repair: -0.618 ns on 8 endpoints) | run 63 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS -0.098 ns, TNS -0.22 ns on 5 endpoints (missed; run 63: +0.026 ns) | run 70 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold, func mode (all corners) | >= 0 | +0.020 ns | run 63 |
-| hold, shift mode | >= 0 | met at every corner | run 63 |
+| hold, func mode (all corners) | >= 0 | +0.018 ns | run 70 |
+| hold, shift mode | >= 0 | met at every corner | run 70 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.90 / 4.06 to 4.96 ns (missed); tt 0.49 / 2.77 ns and ff pass | run 59 |
-| clock-pin slew (tt) | 150 ps | 315.22 ps on 34 pins (missed) | run 60 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.948 / 4.057 to 5.005 ns (missed); tt and ff pass | run 70 |
+| clock-pin slew (tt) | 150 ps | 163.67 ps on 13 pins (missed; runs 60 and 63: 315.22 ps on 34) | run 70 |
 | global route overflow | 0 | 0 | run 46 |
-| detailed route violations | 0 | 0 after the patch stage (the ECO stage left 8 shorts of two nets across two SRAMs) | run 59 |
-| antenna | 0 nets | 0 | runs 60, 63 |
-| static IR drop | 3% per rail | passes | run 60 |
-| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 2,494 (missed) | run 59 |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 59 |
-| bench, coverage, mutants | pass | pass | run 60 |
-| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 60 |
-| DRC, LVS (sign-off) | pass | pass (run 60); LVS passes on run 63's GDS, its DRC is not known | runs 60, 63 |
-| routing (sign-off) | pass | pass | runs 60, 63 |
+| detailed route violations | 0 | 1 short of net9484 with u_sm_buffer1 after the reroute stage (missed; run 59: 0) | run 70 |
+| antenna | 0 nets | 3 (missed; runs 60 and 63: 0) | run 70 |
+| static IR drop | 3% per rail | passes | run 70 |
+| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,347 (missed; run 59: 2,494) | run 70 |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 70 |
+| bench, coverage, mutants | pass | pass | run 70 |
+| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 70 |
+| DRC, LVS (sign-off) | pass | DRC fails on two met2 spacings at the ends of net9484's short; LVS fails on net9484's short (runs 60, 63 and 65: pass) | run 70 |
+| routing (sign-off) | pass | fails on net9484's short (runs 60 and 63: pass) | run 70 |
 
 ## RTL freeze
 
@@ -101,7 +103,7 @@ failing test.
 | tb/, tests/ | top-level testbench, four-state check, generated cases |
 | model/ | bit-exact reference model, case generator, float and cycle checks |
 | sdc/ | constraints for the func and shift modes |
-| flow/ | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, ECO and patch |
+| flow/ | Tcl flow: synthesis, floorplan, power grid, placement, clock tree, routing, ECO, patch and reroute |
 | scripts/ | the project's own checks (floorplan, manufacturability rules, clocks, scan) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, floorplan notes, design review |
