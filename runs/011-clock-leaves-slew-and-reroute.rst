@@ -113,9 +113,11 @@ the database on unchanged.
 On run 68: 2 antenna nets before; the repair changed 10 nets; the three
 shorted nets were routed round the SRAM. After 64 passes one short was
 left, net9484 across u_sm_buffer1 (met2, 415 um), a net that the patch
-stage's first round had routed round that SRAM; the stage's incremental
-global route after its antenna repair takes the nets it changed with 3
-overflow rounds only, and does not look for SRAM crossings afterwards.
+stage's first round had routed round that SRAM. The antenna repair, with
+its 30% ratio margin, put a diode on it (ANTENNA_4744, against the
+databases before and after), so the net lost its wire, and the stage's
+incremental global route, with 3 overflow rounds, took it straight across
+the SRAM; the stage does not look for SRAM crossings after that route.
 Three nets were over the antenna ratio after: the two nets routed round
 u_sm_buffer0 (met1 and met2 side area) and net8027. The stage took 1,990 s.
 
