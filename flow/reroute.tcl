@@ -8,100 +8,207 @@ if {[info exists ::env(MUD_RUN_DIR)]} {
 file mkdir $report_dir
 
 # REROUTE STAGE
-# The patch stage's second round checks for nets across an SRAM before its repair, so the nets that its
-# repair makes are not checked, and its detailed router may leave faults on them: in run 68 it ran its
-# straight wires over u_sm_buffer0 for two nets of new slew buffers and one other net (five met1 and met2
-# shorts after 64 passes). The nets named in the router's report lose their wires and are routed again on
-# their own, globally with overflow rounds enough to take them round the macros, then in detail with every
-# other net fixed. With no router violation and no net over the antenna ratio, the stage writes its input
-# unchanged.
-read_db $build_dir/5_patch.odb
-set block [ord::get_db_block]
-proc reroute_note {message} {
-    puts "reroute: [expr {[clock seconds] - $::stage_start}] s: $message"
+# The stage mends what the patch stage leaves on the routed database, in sessions of their own:
+# - REROUTE_ROUND=parasitics extracts the patch stage's database for the first round's timing repair.
+# - Round 1 removes what the patch stage's clock leaf splits left on the old leaf nets (flow/clock_orphans.tcl),
+#   repairs the nets still over the slew limit and repairs setup by sizing only, on those parasitics; then,
+#   as round 2 does, it repairs antennas and routes again the nets with router faults or across an SRAM.
+# - Round 2 repairs the antennas and router faults that round 1's own route left, and writes the stage's
+#   database. With no router violation and no net over the antenna ratio, it writes its input unchanged.
+# The antenna repair must come before any partial global route in a session: it crashes after one (run 53).
+set round [expr {[info exists ::env(REROUTE_ROUND)] ? $::env(REROUTE_ROUND) : 1}]
+if {$round ni {parasitics 1 2}} {
+    error "reroute: REROUTE_ROUND must be parasitics, 1 or 2, not $round"
 }
-
-# Every line of the router's report must be understood.
-set nets {}
-set violations 0
-set handle [open $report_dir/patch_2_drc.rpt r]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^violation type: \S+$} $line]} {
-        incr violations
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                lappend nets $name
-            } elseif {![regexp {^(obs|pin|blkg|inst):} $source]} {
-                error "reroute: unparsed source '$source' in patch_2_drc.rpt"
-            }
-        }
-    } elseif {![regexp {^\s*bbox = \([0-9.]+, [0-9.]+\) - \([0-9.]+, [0-9.]+\) on Layer \S+$|^\s*$} $line]} {
-        error "reroute: unparsed line in patch_2_drc.rpt: $line"
+set input_db [expr {$round == 2 ? "5_reroute_1.odb" : "5_patch.odb"}]
+set output_db [expr {$round == 1 ? "5_reroute_1.odb" : "5_reroute.odb"}]
+set router_report [expr {$round == 2 ? "reroute_1_drc.rpt" : "patch_2_drc.rpt"}]
+read_db $build_dir/$input_db
+# Extraction drops the router's patches, so this session writes the parasitics only, never the database.
+if {$round eq "parasitics"} {
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $build_dir/5_patch_$corner.spef
     }
+    stage_done reroute_parasitics
+    exit
 }
-close $handle
-set nets [lsort -unique $nets]
-reroute_note "$violations router violations in patch_2_drc.rpt on [llength $nets] nets: $nets"
-if {$violations > 0 && [llength $nets] == 0} {
-    error "reroute: the router's violations name no net"
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc reroute_note {message} {
+    puts "reroute: round $::round: [expr {[clock seconds] - $::stage_start}] s: $message"
 }
+source [file join $root flow routed_faults.tcl]
+source [file join $root flow changed_nets.tcl]
+set diode_master sky130_fd_sc_hd__diode_2
 
-# The second round puts its diodes in before its detailed route, so new nets of its repair may end over the
-# antenna ratio (run 68: two, on met3). The router's antenna repair takes them, as in the first round; it
-# passes over nets that have diodes already (GRT-0243), which these have not.
-set antenna_before [check_antennas -report_file $report_dir/reroute_antennas_before.txt]
+lassign [router_report_nets $report_dir/$router_report] violations report_nets
+reroute_note "$violations router violations in $router_report on [llength $report_nets] nets: $report_nets"
+set antenna_before [check_antennas -report_file $report_dir/reroute_${round}_antennas_before.txt]
 reroute_note "$antenna_before nets over the antenna ratio before"
 
-if {$violations + $antenna_before == 0} {
-    file copy -force $report_dir/patch_2_drc.rpt $report_dir/reroute_drc.rpt
-} else {
-    set_dont_use $dont_use
-    set ::clock_tree_built 1
-    read_flow_sdc
-    set_flow_rc
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    source [file join $root flow rule_padding.tcl]
-    source [file join $root flow changed_nets.tcl]
-    set touched 0
-    if {$antenna_before > 0} {
-        set snapshot [layout_snapshot $block]
-        global_route -start_incremental -allow_congestion -congestion_iterations 3
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-        detailed_placement
-        check_placement -verbose
-        set touched [drop_changed_wires $block $snapshot]
-        global_route -end_incremental -allow_congestion -congestion_iterations 3
-        global_connect
-        reroute_note "antenna repair: $touched nets changed"
-    }
-    # The antenna repair must come first: it crashes after a partial global route (run 53).
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "reroute: net $name is not in the database"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        grt::add_net_to_route $net
-    }
-    if {[llength $nets] > 0} {
-        global_route -allow_congestion -congestion_iterations 30 \
-            -congestion_report_file $report_dir/reroute_congestion.rpt
-    }
-    stage_done global
-    set_thread_count 12
-    detailed_route -output_drc $report_dir/reroute_drc.rpt -droute_end_iter 64 -verbose 1
+if {$round == 2 && $violations + $antenna_before == 0} {
+    file copy -force $report_dir/$router_report $report_dir/reroute_2_drc.rpt
+    reroute_note "nothing to mend: the input is written unchanged"
+    write_db $build_dir/$output_db
+    stage_done reroute_2
+    exit
 }
-set left 0
-set handle [open $report_dir/reroute_drc.rpt r]
-foreach line [split [read $handle] \n] {
-    incr left [regexp {^violation type: } $line]
+
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_flow_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source [file join $root flow rule_padding.tcl]
+if {$round == 1} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/5_patch_$corner.spef
+    }
+    reroute_note [format "setup slack %.3f ns, hold slack %.3f ns on the patch stage's parasitics" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-close $handle
-set antennas [check_antennas -report_file $report_dir/reroute_antennas.txt]
-reroute_note "$left router violations and $antennas nets over the antenna ratio after"
+set snapshot [layout_snapshot $block]
+global_route -start_incremental -allow_congestion -congestion_iterations 3
+
+# ANTENNAS
+# The router's repair reads the routed wires and comes first: after round 1's changes below, its own
+# incremental route stopped on net9484 with a heap underflow in the maze router (GRT-0183), where run 69 had
+# repaired the same database first. It passes over nets that have diodes already (GRT-0243).
+if {$antenna_before > 0} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30 -allow_congestion
+}
+
+if {$round == 1} {
+    # CLOCK LEAVES
+    # A diode more than 30 um from every clock pin of its leaf net follows the nearest clock pin within that
+    # distance; leaf buffers left with no clock pin go, with their diodes and load cells.
+    source [file join $root flow clock_orphans.tcl]
+    lassign [move_orphan_clock_diodes $block 30] moved removed
+    set empty [remove_empty_clock_buffers $block]
+    reroute_note "clock leaves: $moved diodes moved to the leaf net beside them, $removed removed,\
+        [llength $empty] leaf buffers with no clock pin removed: $empty"
+
+    # SLEW
+    # The patch stage's repair of the nets over the slew limit left scan_out[6] at 0.759 ns at ss (run 70):
+    # a buf_16 drives 650 um of met1 along the die's south edge to the port, which the repair's wire estimate
+    # finds fast enough. A net over the limit with a single load gets a buffer halfway between its driver and
+    # that load; a net with more loads is repaired again with a 30% margin.
+    set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
+    set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/reroute_1_slew]
+    set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set splits 0
+    foreach name [lsort [dict keys $slow_nets]] {
+        set sta_net [dict get $slow_nets $name]
+        set net [sta::sta_to_db_net $sta_net]
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {$driver eq {} || [llength $loads] != 1} {
+            rsz::repair_net_cmd $sta_net 0 30 0
+            reroute_note "$name: repaired again with a 30% margin"
+            continue
+        }
+        # The net keeps its name, its load and any port; the driver moves to a new net into the buffer.
+        set box [[$driver getInst] getBBox]
+        lassign [lindex $loads 0] lx ly
+        set x [expr {(([$box xMin] + [$box xMax]) / 2 + $lx) / 2}]
+        set y [expr {(([$box yMin] + [$box yMax]) / 2 + $ly) / 2}]
+        set buffer [odb::dbInst_create $block $split_master slew_split_$splits]
+        set inner [odb::dbNet_create $block slew_split_net_$splits]
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        reroute_note "$name: buffer slew_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um,\
+            halfway from [[$driver getInst] getName]"
+        incr splits
+    }
+
+    # SETUP
+    # Setup by sizing only: a new buffer's net would have no parasitics here. The patch stage's second round
+    # read +0.033 ns before its route, and sign-off found -0.098 ns after the route of its changes (run 70).
+    set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+    repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.02
+    reroute_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, changed nets without parasitics" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# DIODES FOR THE NETS ROUTED AGAIN
+# A net that the router's report names is routed again below, round the SRAMs, on a longer wire that no
+# repair in this round sees (run 69: two such nets ended over the ratio): each gate on it gets a diode now,
+# unless the net has diodes already.
+set diode [[ord::get_db] findMaster $diode_master]
+set guard_diodes 0
+foreach name $report_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "reroute: net $name of $router_report is not in the database"
+    }
+    set gates {}
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+            set has_diode 1
+        } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+            lappend gates $inst
+        }
+    }
+    if {$has_diode} {
+        continue
+    }
+    foreach gate $gates {
+        set inst [odb::dbInst_create $block $diode reroute_${round}_diode_$guard_diodes]
+        [$inst findITerm DIODE] connect $net
+        $inst setLocation {*}[$gate getLocation]
+        $inst setPlacementStatus PLACED
+        incr guard_diodes
+    }
+}
+reroute_note "$guard_diodes diodes beside the gates of the nets that are routed again"
+detailed_placement
+check_placement -verbose
+set touched [drop_changed_wires $block $snapshot]
+global_route -end_incremental -allow_congestion -congestion_iterations 3
 global_connect
-write_db $build_dir/5_reroute.odb
-stage_done reroute
+reroute_note "$touched nets changed"
+
+# NETS ROUTED AGAIN
+# The nets of the router's report, and every net whose guides now cross an SRAM: the incremental global route
+# can take a changed net straight across one (run 69: net9484, after its antenna repair, over u_sm_buffer1).
+set across [nets_across_macros $block]
+set names [lsort -unique [concat $report_nets $across]]
+reroute_note "[llength $across] nets with guides across an SRAM: $across"
+set still [route_nets_again $block $names $report_dir/reroute_${round}_congestion.rpt]
+reroute_note "[llength $names] nets routed again, [llength $still] still with guides across an SRAM: $still"
+if {[llength $still] > 0} {
+    error "reroute: nets still across an SRAM after the partial global route: $still"
+}
+stage_done reroute_${round}_global
+
+set_thread_count 12
+detailed_route -output_drc $report_dir/reroute_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count 8
+lassign [router_report_nets $report_dir/reroute_${round}_drc.rpt] left left_nets
+set antennas [check_antennas -report_file $report_dir/reroute_${round}_antennas.txt]
+reroute_note "$left router violations on [llength $left_nets] nets ($left_nets) and $antennas nets over the\
+    antenna ratio after"
+global_connect
+write_db $build_dir/$output_db
+stage_done reroute_$round

@@ -4,8 +4,9 @@
 # runs again only when a checksum in its stamp changes. The ECO stage repairs what the route
 # stage's extracted timing still shows and passes the database on unchanged when nothing is left;
 # the patch stage mends its last routing faults (antennas, nets across an SRAM, port buffers) and
-# repairs timing once more on extracted parasitics, in sessions of their own; the reroute stage routes
-# again the nets that the patch stage's router left faults on.
+# repairs timing once more on extracted parasitics, in sessions of their own; the reroute stage, in
+# rounds of its own, tidies the clock leaves that the patch stage split, repairs slew and setup once more on
+# the patch stage's parasitics and routes again the nets with router faults, antennas or guides across an SRAM.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
@@ -16,7 +17,7 @@ INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/chang
 INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/changed_nets.tcl \
     flow/clock_split.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_reroute := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/reroute.tcl flow/changed_nets.tcl \
-    flow/rule_padding.tcl sdc/mud.sdc
+    flow/routed_faults.tcl flow/clock_orphans.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
 
 .PHONY: cts grt route eco patch reroute finish
@@ -65,8 +66,12 @@ $(BUILD_DIR)/5_patch.odb: $(STAMP_DIR)/patch.sum
 	@grep -E '^(STAGE|patch:)' $(LOG_DIR)/patch_2.log
 
 $(BUILD_DIR)/5_reroute.odb: $(STAMP_DIR)/reroute.sum
-	$(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute.log 2>&1 || { tail -20 $(LOG_DIR)/reroute.log; false; }
-	@grep -E '^(STAGE|reroute:)' $(LOG_DIR)/reroute.log
+	REROUTE_ROUND=parasitics $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_parasitics.log; false; }
+	@grep -E '^STAGE' $(LOG_DIR)/reroute_parasitics.log
+	REROUTE_ROUND=1 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_1.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_1.log; false; }
+	@grep -E '^(STAGE|reroute:|clock_orphans:)' $(LOG_DIR)/reroute_1.log
+	REROUTE_ROUND=2 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_2.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_2.log; false; }
+	@grep -E '^(STAGE|reroute:)' $(LOG_DIR)/reroute_2.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds &: $(STAMP_DIR)/finish.sum
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -20 $(LOG_DIR)/finish.log; false; }
