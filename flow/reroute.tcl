@@ -92,15 +92,23 @@ if {$round == 1} {
 
     # SLEW
     # The patch stage's repair of the nets over the slew limit left scan_out[6] at 0.759 ns at ss (run 70):
-    # a buf_16 drives 650 um of met1 along the die's south edge to the port, which the repair's wire estimate
-    # finds fast enough. A net over the limit with a single load gets a buffer halfway between its driver and
-    # that load; a net with more loads is repaired again with a 30% margin.
+    # a buf_16 drives 1,300 um of met1 along the die's south edge to the port, which the repair's wire
+    # estimate finds fast enough. scan_out[5] and scan_out[7] run the same way, just under the limit, and
+    # after run 71's route scan_out[5] was at 0.84 ns in the flow's own report. So a net within 10% of the
+    # limit at some corner whose single load lies 400 um or more from its driver gets a buffer halfway between
+    # them. The other nets over the limit itself are repaired again with a 30% margin; 306 nets lay within
+    # 10% of it on the patch stage's parasitics (run 72, stopped), too many to change for a margin.
     set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
     set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/reroute_1_slew]
+    set slew_watch [expr {0.9 * $slew_limit}]
+    set_max_transition $slew_watch [current_design]
+    set near_nets [nets_over_slew_limit $slew_watch $corners $report_dir/reroute_1_slew_near]
+    set_max_transition $slew_limit [current_design]
+    reroute_note "[dict size $slow_nets] nets over $slew_limit ns, [dict size $near_nets] over $slew_watch ns"
     set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
     set splits 0
-    foreach name [lsort [dict keys $slow_nets]] {
-        set sta_net [dict get $slow_nets $name]
+    foreach name [lsort [dict keys $near_nets]] {
+        set sta_net [dict get $near_nets $name]
         set net [sta::sta_to_db_net $sta_net]
         set driver {}
         set loads {}
@@ -116,16 +124,30 @@ if {$round == 1} {
             set box [$bterm getBBox]
             lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
+        set over [dict exists $slow_nets $name]
         if {$driver eq {} || [llength $loads] != 1} {
-            rsz::repair_net_cmd $sta_net 0 30 0
-            reroute_note "$name: repaired again with a 30% margin"
+            if {$over && [$net getSigType] eq "CLOCK"} {
+                reroute_note "$name: a clock net over the limit, left to the clock tree stage"
+            } elseif {$over} {
+                rsz::repair_net_cmd $sta_net 0 30 0
+                reroute_note "$name: repaired again with a 30% margin"
+            }
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [lindex $loads 0] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) < 400 * $dbu} {
+            if {$over} {
+                rsz::repair_net_cmd $sta_net 0 30 0
+                reroute_note "$name: repaired again with a 30% margin"
+            }
             continue
         }
         # The net keeps its name, its load and any port; the driver moves to a new net into the buffer.
-        set box [[$driver getInst] getBBox]
-        lassign [lindex $loads 0] lx ly
-        set x [expr {(([$box xMin] + [$box xMax]) / 2 + $lx) / 2}]
-        set y [expr {(([$box yMin] + [$box yMax]) / 2 + $ly) / 2}]
+        set x [expr {($dx + $lx) / 2}]
+        set y [expr {($dy + $ly) / 2}]
         set buffer [odb::dbInst_create $block $split_master slew_split_$splits]
         set inner [odb::dbNet_create $block slew_split_net_$splits]
         $driver disconnect
@@ -135,7 +157,7 @@ if {$round == 1} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         reroute_note "$name: buffer slew_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um,\
-            halfway from [[$driver getInst] getName]"
+            halfway from [[$driver getInst] getName], [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] um away"
         incr splits
     }
 
