@@ -650,3 +650,57 @@ flow unless a later row carries it.
      - drc, lvs, routing fail on net9484's short; 3 antenna nets
      - 1,216,200
      - 011-clock-leaves-slew-and-reroute.rst
+   * - 71
+     - reroute stage in rounds (clock leaf tidy, sizing on extracted parasitics, nets across an SRAM found after the incremental route), then finish
+     - +0.05 (flow's report)
+     - 0.00
+     - 0.02
+     -
+     - 0
+     -
+     - 012-reroute-rounds.rst
+   * - 72
+     - reroute round 1 with a 10% slew margin for every net: 306 nets, stopped before its repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012-reroute-rounds.rst
+   * - 73
+     - (copy) full sign-off on run 71's GDS: every check that run 70 failed passes; electrical open (scan_out[5] 0.843 ns at ss)
+     - +0.053
+     - 0.00
+     - 0.017
+     -
+     - 0
+     -
+     - 012-reroute-rounds.rst
+   * - 74
+     - reroute stage with halfway buffers on nets near the slew limit (16), then finish: 2 slew pins at 0.78 ns in the flow's report
+     - +0.05 (flow's report)
+     - 0.00
+     - 0.02
+     -
+     - 0 (round 2)
+     -
+     - 012-reroute-rounds.rst
+   * - 75
+     - full sign-off on run 74's GDS (-j 8, --record): SIGNOFF OPEN, 27 pass; size and electrical (2 slew pins at ss) open
+     - +0.053
+     - 0.00
+     - 0.016
+     -
+     - 0 (drc, lvs, routing, antenna pass)
+     - 1,216,300
+     - 012-reroute-rounds.rst
+   * - 76
+     - (copy) reroute stage with buffers on the routed wire of single-load nets of 1,000 um or more (49) and hand-placed diodes in round 2, then finish: no slew pin over in the flow's report
+     - +0.05 (flow's report)
+     - 0.00
+     - 0.02
+     -
+     - 0
+     -
+     - 012-reroute-rounds.rst
