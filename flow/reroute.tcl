@@ -76,8 +76,15 @@ global_route -start_incremental -allow_congestion -congestion_iterations 3
 # The router's repair reads the routed wires and comes first: after round 1's changes below, its own
 # incremental route stopped on net9484 with a heap underflow in the maze router (GRT-0183), where run 69 had
 # repaired the same database first. It passes over nets that have diodes already (GRT-0243).
-if {$antenna_before > 0} {
+# In round 2 the router's repair stopped with a segmentation fault inside its diode placement (run 76, four
+# antenna nets of round 1's new wires), so round 2 puts a diode beside each gate still over the ratio, as the
+# patch stage's second round does.
+if {$antenna_before > 0 && $round == 1} {
     repair_antennas $diode_master -iterations 1 -ratio_margin 30 -allow_congestion
+} elseif {$antenna_before > 0} {
+    set count [diodes_beside_violating_gates $block $report_dir/reroute_${round}_antennas_before.txt \
+        $diode_master reroute_${round}_antenna_diode]
+    reroute_note "$count diodes beside the gates over the antenna ratio"
 }
 
 if {$round == 1} {
@@ -93,23 +100,48 @@ if {$round == 1} {
     # SLEW
     # The patch stage's repair of the nets over the slew limit left scan_out[6] at 0.759 ns at ss (run 70):
     # a buf_16 drives 1,300 um of met1 along the die's south edge to the port, which the repair's wire
-    # estimate finds fast enough. scan_out[5] and scan_out[7] run the same way, just under the limit, and
-    # after run 71's route scan_out[5] was at 0.84 ns in the flow's own report. So a net within 10% of the
-    # limit at some corner whose single load lies 400 um or more from its driver gets a buffer halfway between
-    # them. The other nets over the limit itself are repaired again with a 30% margin; 306 nets lay within
-    # 10% of it on the patch stage's parasitics (run 72, stopped), too many to change for a margin.
+    # estimate finds fast enough. scan_out[5] and scan_out[7] run the same way, and their slews move with the
+    # route round them: after run 71's route scan_out[5] read 0.843 ns in sign-off, and after run 74's, which
+    # split the nets within 10% of the limit, scan_out[7] and net9664 (1,060 um round u_sm_buffer1) 0.78 ns
+    # in the flow's report. So a net with a single load gets a buffer when its routed wire is 1,000 um or
+    # longer (48 nets on the patch stage's database), or when it is within 10% of the limit at some corner
+    # with its load 400 um or more from its driver. The buffer goes to the point of the routed wire that lies
+    # about as far from the driver as from the load, which is outside the SRAMs: the straight midpoint put
+    # buffers of run 74 inside an SRAM's outline, and one such net was routed across the SRAM. The other nets
+    # over the limit itself are repaired again with a 30% margin.
     set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
     set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/reroute_1_slew]
     set slew_watch [expr {0.9 * $slew_limit}]
     set_max_transition $slew_watch [current_design]
     set near_nets [nets_over_slew_limit $slew_watch $corners $report_dir/reroute_1_slew_near]
     set_max_transition $slew_limit [current_design]
-    reroute_note "[dict size $slow_nets] nets over $slew_limit ns, [dict size $near_nets] over $slew_watch ns"
+    set long_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND CLOCK}
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2
+                && [routed_wire_length $net] >= 1000 * $dbu} {
+            lappend long_nets [$net getName]
+        }
+    }
+    reroute_note "[dict size $slow_nets] nets over $slew_limit ns, [dict size $near_nets] over $slew_watch ns,\
+        [llength $long_nets] nets with a single load and 1,000 um or more of routed wire"
+    # The timer's names escape no brackets; the database's do, so the nets are taken by their database names.
+    set over_nets {}
+    foreach sta_net [dict values $slow_nets] {
+        dict set over_nets [[sta::sta_to_db_net $sta_net] getName] $sta_net
+    }
+    set candidates $long_nets
+    foreach sta_net [dict values $near_nets] {
+        lappend candidates [[sta::sta_to_db_net $sta_net] getName]
+    }
     set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
     set splits 0
-    foreach name [lsort [dict keys $near_nets]] {
-        set sta_net [dict get $near_nets $name]
-        set net [sta::sta_to_db_net $sta_net]
+    foreach name [lsort -unique $candidates] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "reroute: net $name is not in the database"
+        }
+        set over [dict exists $over_nets $name]
         set driver {}
         set loads {}
         foreach iterm [$net getITerms] {
@@ -124,30 +156,25 @@ if {$round == 1} {
             set box [$bterm getBBox]
             lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        set over [dict exists $slow_nets $name]
-        if {$driver eq {} || [llength $loads] != 1} {
+        set split 0
+        if {$driver ne {} && [llength $loads] == 1} {
+            set box [[$driver getInst] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [lindex $loads 0] lx ly
+            set split [expr {$name in $long_nets || abs($lx - $dx) + abs($ly - $dy) >= 400 * $dbu}]
+        }
+        if {!$split} {
             if {$over && [$net getSigType] eq "CLOCK"} {
                 reroute_note "$name: a clock net over the limit, left to the clock tree stage"
             } elseif {$over} {
-                rsz::repair_net_cmd $sta_net 0 30 0
+                rsz::repair_net_cmd [dict get $over_nets $name] 0 30 0
                 reroute_note "$name: repaired again with a 30% margin"
             }
             continue
         }
-        set box [[$driver getInst] getBBox]
-        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-        lassign [lindex $loads 0] lx ly
-        if {abs($lx - $dx) + abs($ly - $dy) < 400 * $dbu} {
-            if {$over} {
-                rsz::repair_net_cmd $sta_net 0 30 0
-                reroute_note "$name: repaired again with a 30% margin"
-            }
-            continue
-        }
+        lassign [wire_midpoint $net [list $dx $dy] [list $lx $ly]] x y
         # The net keeps its name, its load and any port; the driver moves to a new net into the buffer.
-        set x [expr {($dx + $lx) / 2}]
-        set y [expr {($dy + $ly) / 2}]
         set buffer [odb::dbInst_create $block $split_master slew_split_$splits]
         set inner [odb::dbNet_create $block slew_split_net_$splits]
         $driver disconnect
@@ -156,8 +183,8 @@ if {$round == 1} {
         [$buffer findITerm X] connect $net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        reroute_note "$name: buffer slew_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um,\
-            halfway from [[$driver getInst] getName], [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] um away"
+        reroute_note "$name: buffer slew_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on the wire\
+            from [[$driver getInst] getName], whose load lies [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] um away"
         incr splits
     }
 

@@ -157,3 +157,119 @@ proc sdc_slew_limit {sdc} {
     }
     return $slew_limit
 }
+
+# Length of a net's routed wire in database units, vias left out.
+proc routed_wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$previous ne {}} {
+                incr length [expr {abs([lindex $point 0] - [lindex $previous 0])
+                    + abs([lindex $point 1] - [lindex $previous 1])}]
+            }
+            set previous $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set previous {}
+        }
+    }
+    return $length
+}
+
+# The point of a net's routed wire, sampled every 5 um along its segments, whose distances to the two given
+# points differ least. With no wire, the middle of the two points.
+proc wire_midpoint {net from to} {
+    lassign $from fx fy
+    lassign $to tx ty
+    set best [list [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $best
+    }
+    set step [expr {5 * [[$net getBlock] getDbUnitsPerMicron]}]
+    set best_gap inf
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$previous ne {}} {
+                lassign $previous x0 y0
+                lassign $point x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                set samples [expr {max(1, $length / $step)}]
+                for {set i 0} {$i <= $samples} {incr i} {
+                    set x [expr {$x0 + ($x1 - $x0) * $i / $samples}]
+                    set y [expr {$y0 + ($y1 - $y0) * $i / $samples}]
+                    set gap [expr {abs(abs($x - $fx) + abs($y - $fy) - abs($x - $tx) - abs($y - $ty))}]
+                    if {$gap < $best_gap} {
+                        set best_gap $gap
+                        set best [list $x $y]
+                    }
+                }
+            }
+            set previous $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set previous {}
+        }
+    }
+    return $best
+}
+
+# A diode beside each gate pin that check_antennas reports over the ratio, from its report, whose every line
+# must be understood; legalization then places each next to its gate's cell. Returns the number of diodes.
+proc diodes_beside_violating_gates {block report_path diode_master prefix} {
+    set pins {}
+    set net_name {}
+    set pin_name {}
+    set handle [open $report_path r]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+            set pin_name {}
+        } elseif {[regexp {^  Pin: +(\S+)/(\S+) \(\S+\)$} $line -> inst_name term_name]} {
+            set pin_name [list $net_name $inst_name $term_name]
+        } elseif {[regexp {\(VIOLATED\)} $line]} {
+            if {$pin_name eq {}} {
+                error "routed_faults: a violation without its pin in $report_path"
+            }
+            dict set pins $pin_name 1
+        } elseif {![regexp {^\s*$|^-+$|^    Layer: \S+$|^      (Partial|Cumulative) area ratio: +[0-9.]+$|^      Required ratio: +[0-9.]+ \((Gate|Side|Cumulative|Cumulative side) area\) ?$} $line]} {
+            error "routed_faults: unparsed line in $report_path: $line"
+        }
+    }
+    close $handle
+    set diode [[ord::get_db] findMaster $diode_master]
+    set count 0
+    foreach pin [dict keys $pins] {
+        lassign $pin net_name inst_name term_name
+        set gate [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $net eq "NULL"} {
+            error "routed_faults: $inst_name or $net_name of $report_path is not in the database"
+        }
+        set inst [odb::dbInst_create $block $diode ${prefix}_$count]
+        [$inst findITerm DIODE] connect $net
+        $inst setLocation {*}[$gate getLocation]
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
