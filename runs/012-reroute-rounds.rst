@@ -1,9 +1,10 @@
 The reroute stage in rounds
 ===========================
 
-Runs 71 to 76. Runs 71, 72, 74 and 75 ran in build/ with the committed flow
+Runs 71 to 77. Runs 71, 72, 74 and 75 ran in build/ with the committed flow
 of their time; runs 73 and 76 ran in a copy of the repository (run 73 on run
-71's GDS, run 76 with the change that it names).
+71's GDS, run 76 with the change that it names), and run 77 in a copy on
+run 76's GDS.
 
 All start from the patch stage's database of run 68, which no later change
 touched. The reroute stage of run 69 had left one short (net9484 across
@@ -185,6 +186,37 @@ pin over the slew, capacitance or fanout limits; clk insertion 4.058 to
 
 
 
+Run 77: full sign-off on run 76's GDS (copy)
+---------------------------------------------
+
+``signoff run signoff/mud.toml -j 8 --record`` in a copy of the repository
+beside the locked limits, whose flow/ and signoff/ folders are those of
+commit 2471065 (the change of run 76 and the pending rows without
+electrical), holding run 76's netlist, database and GDS (4,341 s):
+**SIGNOFF OPEN**, 28 checks pass, size is open.
+
+* electrical passes: no pin over the slew, capacitance or fanout limits at
+  any corner (run 75: scan_out[7] and wire9672/A at 0.78 ns at ss);
+* slack passes: setup +0.053 ns at ss (u_kbest.entry_metric[27]_reg to
+  u_kbest.u_list.payload[309]_reg), hold +0.016 ns at ff (scan_in[2] to
+  u_kbest.u_llr.clip_1[0]_reg/SCD), shift mode met;
+* clocks passes: clock-pin slew at tt 142.84 ps at most, 0 of 13,969 pins
+  over;
+* drc (236 rules of the deck), routing (0 shorts), antenna (0 nets), lvs and IR drop (0.085% on each rail) pass;
+* size is open as before (119,970 cells against 111,000).
+
+runs/signoff.csv now holds run 77's figures. Run 76's databases, GDS and
+reports were copied into build/, with the stamps of the reroute and finish
+stages written from the committed inputs, so make takes them as built.
+
+The project's own checks on run 76's database:
+
+* check_scan passes (9 chains, 13,969 flops); the cut chain is rejected;
+* check_rules: rules 2 and 3 have 0 departures, rule 1 has 3,053; the bad
+  case is rejected on all three rules;
+* check_clocks fails at ss: clk 4.058 to 5.011 ns, skew 0.953 ns, in func
+  and shift mode; ring_clk 2.193 to 2.656 ns, 0.463 ns; tt and ff pass.
+
 What is next
 ------------
 
@@ -197,11 +229,13 @@ What is next
   clock nets, which the detailed router takes from the guides only.
 * The patch stage holds copies of procedures now shared in
   flow/routed_faults.tcl (the router report, crosses_macro, the slew
-  report); they move there when that stage runs again. Its far-register
+  report); they move there when that stage runs again. The walk along a
+  routed wire stands three times (flow/clock_split.tcl, routed_wire_length
+  and wire_midpoint) and is to be one procedure. Its far-register
   splits should move the diodes with the registers and drop a leaf buffer
   left with none, which the reroute stage now tidies after the fact.
-* The midpoint buffers' nets are not balanced for slew against each other,
-  and the 1,000 um rule is a length, not a slew: the nets near 0.7 ns at ss
-  that it does not take stay close to the limit.
+* The 1,000 um rule of the slew buffers is a length, not a slew: nets near
+  0.7 ns at ss that it does not take stay close to the limit, and a later
+  route round them can take them over it, as run 74 showed.
 * size: 119,970 cells against the locked 111,000; the requirements plan
   about 37,000.

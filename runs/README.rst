@@ -704,3 +704,12 @@ flow unless a later row carries it.
      - 0
      -
      - 012-reroute-rounds.rst
+   * - 77
+     - (copy, flow of commit 2471065) full sign-off on run 76's GDS (-j 8, --record): SIGNOFF OPEN, 28 pass; size open
+     - +0.053
+     - 0.00
+     - 0.016
+     -
+     - 0 (drc, lvs, routing, antenna pass)
+     - 1,216,800
+     - 012-reroute-rounds.rst

@@ -9,27 +9,32 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 74, the routed layout after the reroute stage: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 76, the routed layout after the reroute stage: cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The last full sign-off run in build/ (run 75,
-on run 74's GDS, the flow of commit 15ae7d1) ends SIGNOFF OPEN: 27 checks
-pass, size and electrical are open, none fails. Every miss is listed in
-`signoff/pending`. No run was made by `make signoff` from a clean checkout
-to its end.
+**Status: not signed off.** The last full sign-off run (run 77, on run
+76's GDS) ends SIGNOFF OPEN: 28 checks pass and only size is open, which
+the locked limits set at 111,000 cells against the requirements' plan of
+about 37,000. Run 77 ran in a copy of the repository whose flow/ and
+signoff/ folders are those of commit 2471065, the flow as landed; build/
+holds run 76's results. In build/ itself, run 75 (on run 74's GDS, the
+flow of commit 15ae7d1) ended SIGNOFF OPEN with size and electrical open.
+Every miss is listed in `signoff/pending`. No run was made by `make
+signoff` from a clean checkout to its end.
 
 - Setup +0.053 ns at ss and hold +0.016 ns at ff (run 70: -0.098 ns).
-- Routing, antenna, drc and lvs pass (run 70: one short and three antenna
-  nets). The reroute stage now runs in rounds: it routes again every net
+- Routing, antenna, lvs and drc pass (run 70: one short and three
+  antenna nets). The reroute stage runs in rounds: it routes again every net
   whose guides cross an SRAM after its incremental route, and mends what its
   first round's route left.
-- Clock-pin slew at tt 142.85 ps at most, under 150 ps (run 70: 163.67 ps
-  on 13 pins): the diodes that the clock leaf splits had left on the old
+- No pin over the slew, capacitance or fanout limits at any corner (run
+  75: two pins at 0.78 ns at ss): long single-load nets get a buffer on
+  their routed wire.
+- Clock-pin slew at tt 142.84 ps at most, under 150 ps (run 70: 163.67
+  ps on 13 pins): the diodes that the clock leaf splits had left on the old
   leaf nets now follow their registers.
-- Electrical: two pins over the 0.75 ns slew limit at ss, scan_out[7] at
-  0.7836 ns and wire9672/A at 0.7796 ns.
-- Own clock check: clk 4.07 to 5.01 ns and skew 0.95 ns at ss against 3.5
+- Own clock check: clk 4.06 to 5.01 ns and skew 0.95 ns at ss against 3.5
   and 0.6 ns; tt and ff pass.
-- Own checks on run 74's database: scan shift passes through all nine
+- Own checks on run 76's database: scan shift passes through all nine
   chains; rules 2 and 3 have no departure, rule 1 has 3,053 (run 69:
   3,347).
 - size: 119,970 cells against the locked limits' 111,000; the requirements
@@ -45,26 +50,26 @@ Runs are numbered as in `runs/README.rst`.
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.053 ns (run 70: -0.098 ns) | run 75 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.053 ns (run 70: -0.098 ns) | run 77 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
 | core clock, placed (ss, routed wire load) | WNS no worse than -0.61 ns | -0.32 ns (run 35); -0.17 ns (run 25, reproduced by CI) | runs 25, 35 |
-| hold, func mode (all corners) | >= 0 | +0.016 ns | run 75 |
-| hold, shift mode | >= 0 | met at every corner | run 75 |
+| hold, func mode (all corners) | >= 0 | +0.016 ns | run 77 |
+| hold, shift mode | >= 0 | met at every corner | run 77 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.945 / 4.066 to 5.011 ns (missed); tt and ff pass | run 74 (own check) |
-| clock-pin slew (tt) | 150 ps | 142.85 ps (run 70: 163.67 ps on 13 pins) | run 75 |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.953 / 4.058 to 5.011 ns (missed); tt and ff pass | run 76 (own check) |
+| clock-pin slew (tt) | 150 ps | 142.84 ps (run 70: 163.67 ps on 13 pins) | run 77 |
 | global route overflow | 0 | 0 | run 46 |
-| pin slew (ss) | 0.75 ns | 2 pins, 0.7836 ns at most (missed; run 70: 1 pin) | run 75 |
-| detailed route violations | 0 | 0 | run 74 |
-| antenna | 0 nets | 0 | run 75 |
-| static IR drop | 3% per rail | 0.085% on each rail | run 75 |
-| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,053 (missed; run 69: 3,347) | run 74 (own check) |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 74 (own check) |
-| bench, coverage, mutants | pass | pass | run 75 |
-| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 75 |
-| DRC, LVS (sign-off) | pass | pass | run 75 |
-| routing (sign-off) | pass | pass, 0 shorts | run 75 |
+| pin slew (ss) | 0.75 ns | 0 pins over (run 75: 2 pins, 0.7836 ns) | run 77 |
+| detailed route violations | 0 | 0 | run 76 |
+| antenna | 0 nets | 0 | run 77 |
+| static IR drop | 3% per rail | 0.085% on each rail | run 77 |
+| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,053 (missed; run 69: 3,347) | run 76 (own check) |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 76 (own check) |
+| bench, coverage, mutants | pass | pass | run 77 |
+| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
+| DRC, LVS (sign-off) | pass | pass | run 77 |
+| routing (sign-off) | pass | pass, 0 shorts | run 77 |
 
 ## RTL freeze
 
