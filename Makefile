@@ -82,8 +82,8 @@ ci-flow: place check-floorplan check-floorplan-bad
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E '^(CHECK|FAIL|PASS)'
 
-# The case moves a macro against the core edge, turns another and puts a pin on the wrong
-# edge: the check must reject each of the three. A second case widens the die by one site,
+# The case moves a macro against the core edge, turns another, puts a pin on the wrong
+# edge and moves a scan pin 300 um from its chain's end: the check must reject each of the four. A second case widens the die by one site,
 # off the outline that RTL freeze fixed.
 check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOG_DIR)/floorplan_bad.log 2>&1 || { tail -20 $(LOG_DIR)/floorplan_bad.log; false; }
@@ -91,7 +91,7 @@ check-floorplan-bad: $(BUILD_DIR)/3_place.odb
 	    echo "check_floorplan accepted the bad case"; false; \
 	else \
 	    grep -E '^FAIL' $(LOG_DIR)/check_floorplan_bad.log; \
-	    for check in macro_channels macro_orientation pin_edges; do \
+	    for check in macro_channels macro_orientation pin_edges scan_pins; do \
 	        grep -q "^CHECK $$check: FAIL" $(LOG_DIR)/check_floorplan_bad.log || { echo "check_floorplan missed the bad case's $$check"; exit 1; }; \
 	    done; \
 	fi

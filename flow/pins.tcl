@@ -1,8 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pin_pitch_tracks 4
-set pin_length 1.0
 set notch_clearance 20.0
+set clock_entry_offset 200.0
 
 proc macro_box {name} {
     global block dbu
@@ -43,10 +42,16 @@ set first_buffer [macro_box [lindex [macros_named *mf_buffer*] 0]]
 set anchor(mf_pair) [pair_channel_centre *mf_buffer*]
 set anchor(sm_pair) [pair_channel_centre *sm_buffer*]
 set anchor(test) [expr {([lindex $first_buffer 0] + [lindex $first_buffer 2]) / 2.0}]
+# The scan pins wait beside the test pins until the place stage moves them to their chains' ends.
+set anchor(chains) [expr {$anchor(test) + 20.0}]
 set anchor(elbow) [expr {$die_x1 * 5.0 / 12.0}]
 set anchor(kbest) [expr {[lindex $first_bank 0] - 2 * $channel_data}]
 set anchor(notch_corner,notch_south) [expr {$die_notch_x + $notch_clearance}]
 set anchor(notch_corner,notch_west) [expr {$die_notch_y + $notch_clearance}]
+# clk enters on the notch's south edge, 200 um east of the notch corner: on run 76's placement the farthest
+# clock pin lies 3,224 um (Manhattan) from there and the farthest SRAM clock pin 2,759 um, against 3,973 and
+# 3,461 um from the south edge at 5/12 of the width (floorplan notes, Clocking).
+set anchor(clock_entry,notch_south) [expr {$die_notch_x + $clock_entry_offset}]
 
 # EDGES
 # Pins along a horizontal edge sit on vertical tracks, and the other way round.
@@ -83,7 +88,7 @@ while {[gets $handle line] >= 0} {
         set centre $anchor($anchor_name)
     }
     set length [expr {([llength $names] - 1) * $pitch}]
-    set start [expr {$placement eq "start" ? $centre : $centre - $length / 2.0}]
+    set start [expr {$placement in {start ends} ? $centre : $centre - $length / 2.0}]
     set start [on_track $start [expr {$pitch / $pin_pitch_tracks}] $offset]
 
     set position $start

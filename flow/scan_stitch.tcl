@@ -177,6 +177,7 @@ proc remove_tie {net} {
 }
 
 set index 0
+set chain_ends {}
 foreach chain $chains {
     set previous [port_net "scan_in\[$index\]"]
     foreach flop $chain {
@@ -190,6 +191,62 @@ foreach chain $chains {
     $output disconnect
     $output connect $previous
     remove_tie $tie_net
+    lappend chain_ends [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" [lindex $chain end]]
     puts "scan_stitch: chain $index on [expr {$index < $chains_on_clk ? "clk" : "ring_clk"}], [llength $chain] flops"
     incr index
+}
+
+# TEST PINS AT THE CHAIN ENDS
+# Each chain starts and ends near the south edge, so scan_in[i] moves to the south edge below the chain's
+# first flop and scan_out[i] below its last. Run 76 had the pins under the buffer column, 1,300 um from
+# the ends of chains 5 to 7. A pin takes the nearest free pin position on the edge's met2 tracks, at the
+# pin file's pitch from every other pin on the south edge.
+set dbu [$block getDbUnitsPerMicron]
+set south_pitch [expr {$pin_pitch_tracks * 0.46}]
+set scan_pins {}
+foreach entry $chain_ends {
+    lassign $entry in_name first out_name last
+    lappend scan_pins $in_name $out_name
+}
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $scan_pins} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] == 0} {
+                lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+}
+proc free_position {x taken pitch} {
+    set x [expr {round(($x - 0.23) / 0.46) * 0.46 + 0.23}]
+    for {set step 0} {$step < 10000} {incr step} {
+        foreach candidate [list [expr {$x + $step * 0.46}] [expr {$x - $step * 0.46}]] {
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $candidate) < $pitch - 1e-6} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    error "no free pin position on the south edge near $x"
+}
+foreach entry $chain_ends {
+    lassign $entry in_name first out_name last
+    foreach {name flop} [list $in_name $first $out_name $last] {
+        set box [$flop getBBox]
+        set x [free_position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $taken $south_pitch]
+        place_pin -pin_name $name -layer $pin_layer_horizontal_edge -location [list $x [expr {$pin_length / 2}]] \
+            -pin_size [list 0.3 $pin_length] -placed_status
+        lappend taken $x
+        puts [format "scan_stitch: %s at x %.2f um, below %s" $name $x [$flop getName]]
+    }
 }

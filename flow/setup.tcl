@@ -56,6 +56,8 @@ set gcell_reach_x {0.4 0.9}                  ;# a port-0 control face, in x
 set row_min_width 14.0                       ;# shorter rows would have no tap
 set tap_distance 14.0
 set pin_file [file join $root flow mud.pins]
+set pin_pitch_tracks 4                       ;# pins stand four routing tracks apart
+set pin_length 1.0
 
 # Input buffers from the south: the pair's port 0 faces meet in the pair channel.
 set buffer_column {mf_buffer mf_buffer sm_buffer sm_buffer}

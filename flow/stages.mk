@@ -8,7 +8,7 @@
 # rounds of its own, tidies the clock leaves that the patch stage split, repairs slew and setup once more on
 # the patch stage's parasitics and routes again the nets with router faults, antennas or guides across an SRAM.
 
-INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_rules.tcl \
+INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_tree.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/rule_padding.tcl sdc/mud.sdc
@@ -40,7 +40,7 @@ $(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_reroute.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; false; }
-	@grep -E '^(STAGE|sram_clock|clock_)' $(LOG_DIR)/cts.log
+	@grep -E '^(STAGE|clock_)' $(LOG_DIR)/cts.log
 	@cat $(FLOW_BUILD)/reports/cts_summary.txt
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sum

@@ -19,6 +19,7 @@ flow unless a later row carries it.
      - GR overflow
      - DRC
      - cell area (um2)
+     - wall time (min)
      - record
    * - 1
      - synthesis
@@ -28,6 +29,7 @@ flow unless a later row carries it.
      -
      -
      - 809,000
+     -
      - 001-first-synthesis.rst
    * - 2
      - placement (plain ABC mapping, stopped in repair)
@@ -37,6 +39,7 @@ flow unless a later row carries it.
      -
      -
      - 792,645
+     -
      - 002-placement.rst
    * - 3
      - placement
@@ -46,6 +49,7 @@ flow unless a later row carries it.
      -
      -
      - 896,230 at the floorplan
+     -
      - 002-placement.rst
    * - 4
      - placement at density 0.40 (scratch tree), global route before the tree
@@ -55,6 +59,7 @@ flow unless a later row carries it.
      - 3,203
      -
      - 882,396 at the floorplan
+     -
      - 003-global-route-density.rst
    * - 5
      - clock tree on a placement at density 0.55 (after the scan fix)
@@ -62,6 +67,7 @@ flow unless a later row carries it.
      - 0.00
      - +0.05
      - about 23,000 at global route, stopped
+     -
      -
      -
      - 003-global-route-density.rst
@@ -73,6 +79,7 @@ flow unless a later row carries it.
      -
      -
      - 882,396 at the floorplan
+     -
      - this table; the picture
    * - 7
      - global route of run 6 before the tree, with channel blockages
@@ -82,6 +89,7 @@ flow unless a later row carries it.
      - 0
      -
      - 882,396 at the floorplan
+     -
      - 004-channel-blockages.rst
    * - 8
      - clock tree on run 7's placement, global route with the tree
@@ -89,6 +97,7 @@ flow unless a later row carries it.
      - -0.84
      - +0.05
      - 0
+     -
      -
      -
      - 004-channel-blockages.rst
@@ -100,6 +109,7 @@ flow unless a later row carries it.
      - 0
      -
      -
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 10
      - placement at the calibrated wire load (make place)
@@ -109,9 +119,11 @@ flow unless a later row carries it.
      -
      -
      - 882,396 at the floorplan
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 11
      - sign-off's logic checks on run 8's netlist (scratch configuration)
+     -
      -
      -
      -
@@ -127,6 +139,7 @@ flow unless a later row carries it.
      - not converged after 100 rounds
      -
      -
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 13
      - placement, lane registers kept apart and -nofsm (scratch tree)
@@ -136,6 +149,7 @@ flow unless a later row carries it.
      -
      -
      - 902,836 at the floorplan
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 14
      - clock tree on run 13 (scratch tree)
@@ -145,9 +159,11 @@ flow unless a later row carries it.
      -
      -
      -
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 15
      - sign-off's structure, equiv, crossings and rtl checks on run 13's placed netlist (scratch configuration)
+     -
      -
      -
      -
@@ -163,6 +179,7 @@ flow unless a later row carries it.
      - not converged after five blocks
      -
      -
+     -
      - 005-wire-load-and-merged-registers.rst
    * - 17
      - global route of run 14 with the trunk rule off during routing, 30 rounds (diagnosis)
@@ -170,6 +187,7 @@ flow unless a later row carries it.
      - -113
      - -0.13 (before repair)
      - 1,020
+     -
      -
      -
      - 006-lane-stages-and-route-overflow.rst
@@ -181,6 +199,7 @@ flow unless a later row carries it.
      - relative only
      -
      -
+     -
      - 006-lane-stages-and-route-overflow.rst
    * - 19
      - placement with the lane register stages and max_phi_coef 1.03 (scratch tree)
@@ -190,6 +209,7 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 006-lane-stages-and-route-overflow.rst
    * - 20
      - route stage (global step) on run 14; stopped in the first incremental route
@@ -199,12 +219,14 @@ flow unless a later row carries it.
      - 1,020
      -
      -
+     -
      - 006-lane-stages-and-route-overflow.rst
    * - 21
      - clock tree on run 19 (make cts)
      - -0.83
      - -134
      - +0.05
+     -
      -
      -
      -
@@ -217,6 +239,7 @@ flow unless a later row carries it.
      - 0 in both
      -
      -
+     -
      - 006-lane-stages-and-route-overflow.rst
    * - 23
      - route stage (global step) on run 21; stopped in the repair step
@@ -224,6 +247,7 @@ flow unless a later row carries it.
      -
      -
      - 3,590
+     -
      -
      -
      - 006-lane-stages-and-route-overflow.rst
@@ -235,6 +259,7 @@ flow unless a later row carries it.
      -
      -
      - 896,790 at the floorplan
+     -
      - 006-lane-stages-and-route-overflow.rst
    * - 25
      - placement: SRAM data and control faces on the routing tiles, strip under the notch blocked in global placement (reproduced by CI)
@@ -244,6 +269,7 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 26
      - placement of run 25 with the corr receiver fix (copy, not landed)
@@ -253,12 +279,14 @@ flow unless a later row carries it.
      -
      -
      - 896,790 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 27
      - clock tree on run 25 (the same with -balance_levels)
      - -0.16
      - -1.34
      - +0.05
+     -
      -
      -
      -
@@ -271,6 +299,7 @@ flow unless a later row carries it.
      - 112
      -
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 29
      - placement: north faces 0.4 to 0.9 um into their tiles (copy)
@@ -280,12 +309,14 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 30
      - clock tree on run 29 (copy)
      - -0.11
      - -0.36
      - +0.05
+     -
      -
      -
      -
@@ -298,6 +329,7 @@ flow unless a later row carries it.
      - 78
      -
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 32
      - placement of run 29 with the bank address registers moved onto their drivers (copy)
@@ -307,12 +339,14 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 33
      - clock tree on run 32 (copy)
      - -0.27
      - -1.50
      - +0.05
+     -
      -
      -
      -
@@ -325,6 +359,7 @@ flow unless a later row carries it.
      - 80
      -
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 35
      - placement: north faces 0.54 to 0.61 um into their tiles, with the bank address registers of run 32
@@ -334,12 +369,14 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 36
      - clock tree on run 35
      - -0.24
      - -0.64
      - +0.05
+     -
      -
      -
      -
@@ -352,6 +389,7 @@ flow unless a later row carries it.
      - 0
      -
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 38
      - placement of run 35 with the SRAM read registers moved onto their pins as well (copy, not landed)
@@ -361,12 +399,14 @@ flow unless a later row carries it.
      -
      -
      - 896,929 at the floorplan
+     -
      - 007-routing-tiles-and-strip.rst
    * - 39
      - clock tree on run 38 (copy)
      - -0.41
      - -33.69
      - +0.05
+     -
      -
      -
      -
@@ -379,6 +419,7 @@ flow unless a later row carries it.
      - 0
      -
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 41
      - detailed route of run 37, stopped in its third pass
@@ -388,6 +429,7 @@ flow unless a later row carries it.
      -
      - 102,504 after two passes
      -
+     -
      - 007-routing-tiles-and-strip.rst
    * - 42
      - global route of run 36, met1 0.6, met2 0.45, met3 0.2, met4 0.15 (copy), stopped
@@ -395,6 +437,7 @@ flow unless a later row carries it.
      -
      -
      - 10,353 after 30 rounds
+     -
      -
      -
      - 008-layer-adjustments-and-clock-routes.rst
@@ -406,6 +449,7 @@ flow unless a later row carries it.
      - 0
      -
      -
+     -
      - 008-layer-adjustments-and-clock-routes.rst
    * - 44
      - detailed route of run 43's global routes, before repair (copy)
@@ -415,6 +459,7 @@ flow unless a later row carries it.
      -
      - 0 after 25 passes
      -
+     -
      - 008-layer-adjustments-and-clock-routes.rst
    * - 45
      - route stage (global step) with repair on the first routes, stopped in repair
@@ -422,6 +467,7 @@ flow unless a later row carries it.
      -
      - +0.01 before repair
      - 15,971 before the rounds
+     -
      -
      -
      - 008-layer-adjustments-and-clock-routes.rst
@@ -433,6 +479,7 @@ flow unless a later row carries it.
      - 0
      -
      -
+     -
      - 008-layer-adjustments-and-clock-routes.rst
    * - 47
      - detailed route of run 46 (route stage), extracted
@@ -442,9 +489,11 @@ flow unless a later row carries it.
      -
      - 0 after 25 passes; 129 antenna nets
      -
+     -
      - 008-layer-adjustments-and-clock-routes.rst
    * - 48
      - finish and full sign-off run on run 43's global routes, unrouted (copy)
+     -
      -
      -
      -
@@ -460,12 +509,14 @@ flow unless a later row carries it.
      -
      - 0; 129 antenna nets
      - 1,212,340
+     -
      - 008-layer-adjustments-and-clock-routes.rst
    * - 50
      - ECO stage on run 47, not ended in the session
      - -2.43 before its route
      - -2.4 before its route
      - +0.02 before its route
+     -
      -
      -
      -
@@ -478,9 +529,11 @@ flow unless a later row carries it.
      -
      -
      -
+     -
      - 009-eco-detours-and-clock-slew.rst
    * - 52
      - ECO stage as run 51 with three overflow rounds: stopped by GRT-0232 in the antenna repair's incremental route
+     -
      -
      -
      -
@@ -496,6 +549,7 @@ flow unless a later row carries it.
      -
      - 164 after 64 passes
      -
+     -
      - 009-eco-detours-and-clock-slew.rst
    * - 54
      - ECO stage on run 47 (nets across an SRAM not rerouted, antenna margin 30, no round after the route), then finish
@@ -504,6 +558,7 @@ flow unless a later row carries it.
      - -0.07 (flow's report)
      -
      - 4 shorts after 64 passes (two nets across two SRAMs); 43 antenna nets
+     -
      -
      - 009-eco-detours-and-clock-slew.rst
    * - 55
@@ -514,6 +569,7 @@ flow unless a later row carries it.
      -
      - 4 router shorts, LVS faults at two SRAMs (DRC deck not ended); 43 antenna nets
      -
+     -
      - 009-eco-detours-and-clock-slew.rst
    * - 56
      - ECO stage as landed (no clock buffers) on run 47
@@ -522,6 +578,7 @@ flow unless a later row carries it.
      -
      -
      - 8 shorts after 64 passes (the same two nets across two SRAMs); 39 antenna nets
+     -
      -
      - 010-patch-stage.rst
    * - 57
@@ -532,6 +589,7 @@ flow unless a later row carries it.
      -
      - 0 after both rounds; 0 antenna nets; drc, lvs, routing and antenna pass
      -
+     -
      - 010-patch-stage.rst
    * - 58
      - patch round 1 with port buffers on run 54's ECO database (own folder)
@@ -540,6 +598,7 @@ flow unless a later row carries it.
      -
      -
      - 0; 4 antenna nets; 72 port buffers
+     -
      -
      - 010-patch-stage.rst
    * - 59
@@ -550,6 +609,7 @@ flow unless a later row carries it.
      -
      - 0 after both rounds; 0 antenna nets
      -
+     -
      - 010-patch-stage.rst
    * - 60
      - full sign-off on run 59's GDS, with --record: SIGNOFF OPEN (size, slack, clocks, electrical open; 25 checks pass)
@@ -559,9 +619,11 @@ flow unless a later row carries it.
      -
      - drc, lvs, routing and antenna pass
      - 1,215,710
+     -
      - 010-patch-stage.rst
    * - 61
      - clock tree stage with 30-sink clusters within 150 um (probe, own folder): clk 4.54 to 5.54 ns, skew 0.99 ns, 5,906 pins over 0.15 ns at tt; not taken
+     -
      -
      -
      -
@@ -577,6 +639,7 @@ flow unless a later row carries it.
      -
      - 0; 0 antenna nets
      -
+     -
      - 010-patch-stage.rst
    * - 63
      - as run 62 without the 1x and 2x buffers in the repair (now the flow's round 2), then finish; sign-off on its GDS without drc (stopped at landing) and the RTL checks
@@ -586,6 +649,7 @@ flow unless a later row carries it.
      -
      - 0; 0 antenna nets; lvs, routing and antenna pass; DRC not known
      - about 1,215,800
+     -
      - 010-patch-stage.rst
    * - 64
      - patch stage with clock leaf splits (11 buffers) and a 30% slew margin for every net in round 2 (probe, own folder, on run 56's ECO database): 18,348 nets changed, stopped in round 2's route; not taken
@@ -594,6 +658,7 @@ flow unless a later row carries it.
      -
      -
      - round 1: 0
+     -
      -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 65
@@ -604,6 +669,7 @@ flow unless a later row carries it.
      -
      - drc passes
      -
+     -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 66
      - ECO stage again (its stamp changed with the shared procedures): database byte for byte run 56's
@@ -613,12 +679,14 @@ flow unless a later row carries it.
      -
      - 8 shorts, as run 56
      -
+     -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 67
      - patch round 2 with the margin for the nets still over the slew limit only (probe, own folder): 23 nets; stopped at 5 violations after 57 passes, where run 68 stood pass for pass
      - +0.033 before routing (flow's estimate)
      -
      - 0.021 (flow's estimate)
+     -
      -
      -
      -
@@ -631,6 +699,7 @@ flow unless a later row carries it.
      -
      - 5 shorts; 2 antenna nets
      -
+     -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 69
      - new reroute stage on run 68, then finish
@@ -640,6 +709,7 @@ flow unless a later row carries it.
      -
      - 1 short (net9484 across u_sm_buffer1); 3 antenna nets
      - 1,216,200
+     -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 70
      - full sign-off on run 69's GDS (-j 8, --record): SIGNOFF FAIL, 21 pass; routing, antenna, drc, lvs, slack fail; size, clocks (163.67 ps on 13 pins), electrical (1 pin) open
@@ -649,6 +719,7 @@ flow unless a later row carries it.
      -
      - drc, lvs, routing fail on net9484's short; 3 antenna nets
      - 1,216,200
+     -
      - 011-clock-leaves-slew-and-reroute.rst
    * - 71
      - reroute stage in rounds (clock leaf tidy, sizing on extracted parasitics, nets across an SRAM found after the incremental route), then finish
@@ -658,9 +729,11 @@ flow unless a later row carries it.
      -
      - 0
      -
+     -
      - 012-reroute-rounds.rst
    * - 72
      - reroute round 1 with a 10% slew margin for every net: 306 nets, stopped before its repair
+     -
      -
      -
      -
@@ -676,6 +749,7 @@ flow unless a later row carries it.
      -
      - 0
      -
+     -
      - 012-reroute-rounds.rst
    * - 74
      - reroute stage with halfway buffers on nets near the slew limit (16), then finish: 2 slew pins at 0.78 ns in the flow's report
@@ -684,6 +758,7 @@ flow unless a later row carries it.
      - 0.02
      -
      - 0 (round 2)
+     -
      -
      - 012-reroute-rounds.rst
    * - 75
@@ -694,6 +769,7 @@ flow unless a later row carries it.
      -
      - 0 (drc, lvs, routing, antenna pass)
      - 1,216,300
+     -
      - 012-reroute-rounds.rst
    * - 76
      - (copy) reroute stage with buffers on the routed wire of single-load nets of 1,000 um or more (49) and hand-placed diodes in round 2, then finish: no slew pin over in the flow's report
@@ -702,6 +778,7 @@ flow unless a later row carries it.
      - 0.02
      -
      - 0
+     -
      -
      - 012-reroute-rounds.rst
    * - 77
@@ -712,4 +789,5 @@ flow unless a later row carries it.
      -
      - 0 (drc, lvs, routing, antenna pass)
      - 1,216,800
+     -
      - 012-reroute-rounds.rst

@@ -241,6 +241,7 @@ while {[gets $handle line] >= 0} {
         continue
     }
     set edge [lindex $line 0]
+    set placement [lindex $line 2]
     set names {}
     foreach word [lrange $line 3 end] {
         if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base first last]} {
@@ -286,7 +287,8 @@ while {[gets $handle line] >= 0} {
         if {$layer ne $want} {
             lappend problems "$name is on $layer, planned $want"
         }
-        if {$previous ne {} && $position <= $previous} {
+        # Pins placed at their chains' ends are held to the chains in scan_pins below, not to the file's order.
+        if {$placement ne "ends" && $previous ne {} && $position <= $previous} {
             lappend problems "$name is out of the pin file's order"
         }
         set previous $position
@@ -492,6 +494,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
             break
         }
         dict set visited $flop 1
+        if {$length == 0} {
+            set chain_first($index) $flop
+        }
         if {$domain($flop) ne $clock} {
             lappend problems "chain $index on $clock passes [$flop getName] on '$domain($flop)'"
         }
@@ -525,12 +530,36 @@ for {set index 0} {$index < $chain_count} {incr index} {
             lappend problems "chain $index ends on [$last getName], a synchronizer's first stage"
         }
     }
+    if {$last ne {}} {
+        set chain_last($index) $last
+    }
     puts "chain $index on $clock: $length flops"
 }
 if {[dict size $visited] != [llength $scan_flops]} {
     lappend problems "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are on no chain"
 }
 report scan_chains $problems
+
+# Each scan pin stands on the south edge within scan_pin_reach of its chain's first or last flop in x.
+set scan_pin_reach 30.0
+set problems {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    foreach {name ends} [list "scan_in\[$index\]" chain_first "scan_out\[$index\]" chain_last] {
+        if {![info exists ${ends}($index)]} {
+            lappend problems "chain $index has no flops"
+            continue
+        }
+        set flop [set ${ends}($index)]
+        set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set flop_box [$flop getBBox]
+        set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]]
+        set flop_x [um [expr {([$flop_box xMin] + [$flop_box xMax]) / 2.0}]]
+        if {[$pin_box yMin] != 0 || abs($pin_x - $flop_x) > $scan_pin_reach} {
+            lappend problems [format "%s at x %.2f um is %.0f um from %s" $name $pin_x [expr {abs($pin_x - $flop_x)}] [$flop getName]]
+        }
+    }
+}
+report scan_pins $problems
 
 if {$failures > 0} {
     puts "FAIL check_floorplan: $failures checks failed on [file tail $placed_path]"

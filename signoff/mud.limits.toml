@@ -1,7 +1,9 @@
 # Bangweulu-MUD joint-detection multiuser detector, level mud (flat)
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+# Twice the estimate of 126,000 cells that the first synthesis gave at LANES = 4, the fewest lanes
+# whose factor banks fit a 512-word SRAM. The first plan of about 37,000 counted one cell per gate-equivalent.
+cells = 252000
 
 [limits]
 ir_drop_pct = 3.0
@@ -78,3 +80,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_slot_cycles"
 max = 9000
+
+# OUTLINE
+# Bounding box of the L outline frozen at RTL freeze: 3,790.40 x 2,529.60 um, 45% utilization over the L core.
+[[goal]]
+figure = "die_area_um2"
+max = 9588196

@@ -37,4 +37,12 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 400000 0 400300 1000
 
+# A scan pin 300 um away from its chain's end.
+set bpin [lindex [[$block findBTerm "scan_out\[3\]"] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set x [expr {[$box xMin] + 300 * $dbu}]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer $x 0 [expr {$x + 300}] 1000
+
 write_db [file join $root build flow floorplan_bad.odb]

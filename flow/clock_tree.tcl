@@ -1,0 +1,567 @@
+# SETTINGS
+# The structure and its delay budget are in the floorplan notes (Clocking). Leaf loads keep the clock-pin
+# slew under 0.15 ns at tt, where sdlclkp_4 and clkbuf_4 reach it at about 0.047 pF.
+set clock_leaf_registers 16               ;# clock pins under one leaf driver at most
+set clock_leaf_load 0.045                 ;# estimated load of a clock gate copy at most, pF
+set clock_free_leaf_load 0.045            ;# estimated load of a clkbuf_4 leaf at most, pF
+set clock_level_fanout {16 12}            ;# drivers under a branch buffer and under a region tap at most
+set clock_level_load {0.3 0.45}           ;# their estimated loads at most, pF
+set clock_trunk_fanout 3                  ;# region taps or trunk buffers under one trunk buffer
+set clock_top_fanout 4                    ;# trunk buffers under the root buffer
+set clock_trunk_segment 1500.0            ;# longest trunk wire that one buffer drives, um
+set clock_balance_skew 0.3                ;# balance subtrees to this much below the latest clock pin, ns
+set clock_balance_rounds 8
+set clock_wire_cap 0.000163               ;# pF per um, as set_wire_rc -clock in flow/open.tcl
+set clock_pin_cap 0.002                   ;# a register clock pin or clock gate input, pF
+set clock_buffer_pin_cap 0.007            ;# clkbuf_16 input, pF
+set clock_steiner_share 0.9               ;# routed wire against the sum of distances from the centre
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4     ;# near the clock gate copies' delay at the leaf load
+set clock_macro_buffer sky130_fd_sc_hd__clkbuf_2    ;# one SRAM clock pin
+set clock_macro_keepout 6.0               ;# buffers stand at least this far outside an SRAM, um
+
+proc clock_db_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "clock tree: no master $name"
+    }
+    return $master
+}
+
+proc clock_is_gate {inst} {
+    return [string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]
+}
+
+proc clock_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SINKS
+# Returns a dictionary from sink class to a list of clock pins: "free" for pins on the port's net, the
+# gate's name for pins behind a clock gate, and "macro" for SRAM clock pins. Anything else on the
+# clock (a buffer, an inverter, a gate behind a gate) stops the stage.
+proc clock_sinks {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set sinks [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict lappend sinks macro $iterm
+        } elseif {[clock_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set gated [[$inst findITerm GCLK] getNet]
+            foreach load [$gated getITerms] {
+                if {$load eq [$inst findITerm GCLK]} {
+                    continue
+                }
+                if {![string match sky130_fd_sc_hd__*df* [[[$load getInst] getMaster] getName]]} {
+                    error "clock tree: [[$load getInst] getName] behind gate [$inst getName] is no register"
+                }
+                dict lappend sinks [$inst getName] $load
+            }
+        } elseif {[string match sky130_fd_sc_hd__*df* [$master getName]] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+            dict lappend sinks free $iterm
+        } else {
+            error "clock tree: $port reaches [$inst getName] ([$master getName]/[[$iterm getMTerm] getName])"
+        }
+    }
+    return $sinks
+}
+
+# CLUSTERS
+# Estimated load of a driver at the centre of items: the sum of Manhattan distances from the centre, taken
+# at clock_steiner_share for the shared wire of a routed tree, and one pin for each item.
+proc clock_load {items pin_cap} {
+    global clock_wire_cap clock_steiner_share
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [clock_centre $items] cx cy
+    set wire 0.0
+    foreach item $items {
+        set wire [expr {$wire + abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
+    }
+    return [expr {$wire / $dbu * $clock_steiner_share * $clock_wire_cap + [llength $items] * $pin_cap}]
+}
+
+# items: list of {x y payload}. Splits at the median of the longer side until no part holds more than
+# limit items or has a load over load, and returns the parts.
+proc clock_clusters {items limit load pin_cap} {
+    if {[llength $items] <= 1 || ([llength $items] <= $limit && [clock_load $items $pin_cap] <= $load)} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set items [lsort -integer -index $index $items]
+    # Split so that each half fills whole clusters where it can.
+    set parts [expr {max(2, int(ceil([llength $items] / double($limit))))}]
+    set half [expr {int(round([llength $items] * floor($parts / 2.0) / $parts))}]
+    return [concat [clock_clusters [lrange $items 0 [expr {$half - 1}]] $limit $load $pin_cap] \
+        [clock_clusters [lrange $items $half end] $limit $load $pin_cap]]
+}
+
+proc clock_centre {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A legal spot for a buffer: inside the L core and outside every SRAM by the keep-out.
+proc clock_spot {x y} {
+    global clock_macro_keepout
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set keep [expr {int($clock_macro_keepout * $dbu)}]
+    set core [$block getCoreArea]
+    set margin [expr {10 * $dbu}]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    # The notch: the die's northeast quarter.
+    set die [$block getDieArea]
+    set notch_x [expr {([$die xMax] - [$die xMin]) / 2}]
+    set notch_y [expr {([$die yMax] - [$die yMin]) / 2}]
+    if {$x > $notch_x - $margin && $y > $notch_y - $margin} {
+        if {$x - ($notch_x - $margin) < $y - ($notch_y - $margin)} {
+            set x [expr {$notch_x - $margin}]
+        } else {
+            set y [expr {$notch_y - $margin}]
+        }
+    }
+    if {![info exists ::clock_macro_boxes]} {
+        set ::clock_macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend ::clock_macro_boxes [$inst getBBox]
+            }
+        }
+    }
+    foreach box $::clock_macro_boxes {
+        set x0 [expr {[$box xMin] - $keep}]
+        set y0 [expr {[$box yMin] - $keep}]
+        set x1 [expr {[$box xMax] + $keep}]
+        set y1 [expr {[$box yMax] + $keep}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc clock_new_net {name} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+        error "clock tree: net $name exists"
+    }
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_new_buffer {master_name name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [clock_db_master $master_name] $name]
+    if {$inst eq "NULL"} {
+        error "clock tree: instance $name exists"
+    }
+    lassign [clock_spot $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    return $inst
+}
+
+# Builds the tree of one clock port. Returns a summary line.
+proc build_clock_tree {port} {
+    global clock_leaf_registers clock_leaf_load clock_free_leaf_load clock_level_fanout clock_level_load clock_top_fanout
+    global clock_trunk_segment clock_buffer clock_leaf_buffer clock_trunk_fanout
+    global clock_macro_buffer clock_pin_cap clock_buffer_pin_cap
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port_net [[$block findBTerm $port] getNet]
+    set sinks [clock_sinks $port]
+    set counts {}
+    dict for {class pins} $sinks {
+        lappend counts "$class [llength $pins]"
+    }
+    puts "clock_tree: $port sinks: [join $counts {, }]"
+
+    # LEAVES
+    # drivers: list of {x y inst} whose input pin is to be driven by the level above.
+    set drivers {}
+    set leaf_count 0
+    set clone_count 0
+    dict for {class pins} $sinks {
+        if {$class eq "macro"} {
+            # One buffer beside each SRAM clock pin, outside the macro on the pin's face.
+            foreach iterm $pins {
+                lassign [clock_pin_centre $iterm] x y
+                set name ${port}_leaf_$leaf_count
+                set net [clock_new_net $name]
+                set inst [clock_new_buffer $clock_macro_buffer ${name}_buffer $x $y $port_net]
+                $iterm disconnect
+                $iterm connect $net
+                [$inst findITerm X] connect $net
+                lappend drivers [list {*}[$inst getLocation] $inst]
+                incr leaf_count
+            }
+            continue
+        }
+        set items [lmap iterm $pins {list {*}[clock_pin_centre $iterm] $iterm}]
+        set clusters [clock_clusters $items $clock_leaf_registers \
+            [expr {$class eq "free" ? $clock_free_leaf_load : $clock_leaf_load}] $clock_pin_cap]
+        set first 1
+        foreach cluster $clusters {
+            lassign [clock_centre $cluster] x y
+            if {$class eq "free"} {
+                set name ${port}_leaf_$leaf_count
+                set net [clock_new_net $name]
+                set inst [clock_new_buffer $clock_leaf_buffer ${name}_buffer $x $y $port_net]
+                [$inst findITerm X] connect $net
+            } else {
+                # Gated: the first cluster keeps the gate itself, the others get copies of it.
+                set gate [$block findInst $class]
+                if {$first} {
+                    set inst $gate
+                    set net [[$gate findITerm GCLK] getNet]
+                    $net setSigType CLOCK
+                    lassign [clock_spot $x $y] gx gy
+                    $inst setLocation $gx $gy
+                } else {
+                    set inst [odb::dbInst_create $block [$gate getMaster] ${class}_copy_$clone_count]
+                    lassign [clock_spot $x $y] gx gy
+                    $inst setLocation $gx $gy
+                    $inst setPlacementStatus PLACED
+                    foreach pin {GATE SCE} {
+                        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                    }
+                    set net [clock_new_net ${class}_copy_$clone_count]
+                    [$inst findITerm GCLK] connect $net
+                    [$inst findITerm CLK] connect $port_net
+                    incr clone_count
+                }
+                set first 0
+            }
+            foreach item $cluster {
+                set iterm [lindex $item 2]
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            lappend drivers [list {*}[$inst getLocation] $inst]
+            incr leaf_count
+        }
+    }
+    puts "clock_tree: $port has $leaf_count leaf drivers, $clone_count of them copies of clock gates"
+
+    # LOCAL LEVELS
+    # Branch buffers, then region taps, group the drivers below them under a fanout and a load limit,
+    # each at the centre of its loads. connections: list of {level parent_inst child_inst}, wired once
+    # the repeater counts are known.
+    set local_levels [llength $clock_level_fanout]
+    set connections {}
+    set buffer_count 0
+    for {set level 0} {$level < $local_levels} {incr level} {
+        set fanout [lindex $clock_level_fanout $level]
+        set load [lindex $clock_level_load $level]
+        set pin_cap [expr {$level == 0 ? $clock_pin_cap : $clock_buffer_pin_cap}]
+        set parents {}
+        foreach cluster [clock_clusters $drivers $fanout $load $pin_cap] {
+            lassign [clock_centre $cluster] x y
+            set inst [clock_new_buffer $clock_buffer ${port}_level${level}_$buffer_count $x $y $port_net]
+            incr buffer_count
+            foreach item $cluster {
+                lappend connections [list $level $inst [lindex $item 2]]
+            }
+            lappend parents [list {*}[$inst getLocation] $inst]
+        }
+        set drivers $parents
+    }
+
+    # TRUNK
+    # From the root buffer at the port down to the region taps, in as many levels as the fanouts need for
+    # every tap. Each trunk buffer drives a group of the taps below it; it stands on the way from its parent
+    # to the median of its group's taps (in x and in y), at the share of the way that spaces the remaining
+    # trunk levels evenly, so that the last trunk level stands at the median itself.
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set root [clock_new_buffer $clock_buffer ${port}_root_buffer [$pin_box xMin] [$pin_box yMin] $port_net]
+    set trunk_levels 0
+    while {$clock_top_fanout * pow($clock_trunk_fanout, $trunk_levels) < [llength $drivers]} {
+        incr trunk_levels
+    }
+    set pending [list [list $root $drivers $trunk_levels]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry parent taps remaining
+        set level [expr {$local_levels + $remaining}]
+        if {$remaining == 0} {
+            foreach tap $taps {
+                lappend connections [list $level $parent [lindex $tap 2]]
+            }
+            continue
+        }
+        set fanout [expr {$parent eq $root ? $clock_top_fanout : $clock_trunk_fanout}]
+        set limit [expr {int(ceil([llength $taps] / double($fanout)))}]
+        lassign [$parent getLocation] px py
+        foreach group [clock_clusters $taps $limit 1e9 0] {
+            # The median of the group's taps, and the buffer a share of the way there from the parent
+            # that spaces the remaining trunk levels evenly.
+            set xs [lsort -integer [lmap tap $group {lindex $tap 0}]]
+            set ys [lsort -integer [lmap tap $group {lindex $tap 1}]]
+            set high [expr {[llength $xs] / 2}]
+            set low [expr {([llength $xs] - 1) / 2}]
+            set mx [expr {([lindex $xs $low] + [lindex $xs $high]) / 2}]
+            set my [expr {([lindex $ys $low] + [lindex $ys $high]) / 2}]
+            set x [expr {$px + ($mx - $px) / $remaining}]
+            set y [expr {$py + ($my - $py) / $remaining}]
+            set inst [clock_new_buffer $clock_buffer ${port}_trunk[expr {$remaining - 1}]_$buffer_count $x $y $port_net]
+            incr buffer_count
+            lappend connections [list $level $parent $inst]
+            lappend pending [list $inst $group [expr {$remaining - 1}]]
+        }
+    }
+    set top_level [expr {$local_levels + $trunk_levels}]
+
+    # REPEATERS
+    # Per level, the number of repeaters that the longest connection needs.
+    set segment [expr {$clock_trunk_segment * $dbu}]
+    foreach connection $connections {
+        lassign $connection level parent child
+        lassign [$parent getLocation] px py
+        lassign [$child getLocation] cx cy
+        set length [expr {abs($px - $cx) + abs($py - $cy)}]
+        set needed [expr {int(ceil($length / $segment)) - 1}]
+        if {![info exists repeaters($level)] || $needed > $repeaters($level)} {
+            set repeaters($level) $needed
+        }
+    }
+    set repeater_count 0
+    set net_of($root) [clock_new_net ${port}_root]
+    [$root findITerm X] connect $net_of($root)
+    # Parents are wired from the top down, so that each parent's output net exists before its children.
+    foreach connection [lsort -integer -decreasing -index 0 $connections] {
+        lassign $connection level parent child
+        if {![info exists net_of($parent)]} {
+            set net_of($parent) [clock_new_net [$parent getName]]
+            [$parent findITerm X] connect $net_of($parent)
+        }
+        lassign [$parent getLocation] px py
+        lassign [$child getLocation] cx cy
+        set length [expr {abs($px - $cx) + abs($py - $cy)}]
+        set count [expr {max($repeaters($level), 0)}]
+        set previous $net_of($parent)
+        for {set i 1} {$i <= $count} {incr i} {
+            # Along the path: first along x, then along y.
+            set d [expr {$length * $i / double($count + 1)}]
+            if {$d <= abs($cx - $px)} {
+                set x [expr {$px + ($cx > $px ? 1 : -1) * $d}]
+                set y $py
+            } else {
+                set x $cx
+                set y [expr {$py + ($cy > $py ? 1 : -1) * ($d - abs($cx - $px))}]
+            }
+            set name ${port}_repeater_${level}_$repeater_count
+            set inst [clock_new_buffer $clock_buffer $name [expr {int($x)}] [expr {int($y)}] $previous]
+            set previous [clock_new_net $name]
+            [$inst findITerm X] connect $previous
+            incr repeater_count
+        }
+        set input [expr {[$child findITerm CLK] ne "NULL" ? [$child findITerm CLK] : [$child findITerm A]}]
+        $input disconnect
+        $input connect $previous
+    }
+    set stages {}
+    for {set level 0} {$level <= $top_level} {incr level} {
+        lappend stages "level $level: $repeaters($level) repeaters"
+    }
+    puts "clock_tree: $port has $buffer_count buffers above the leaves in $local_levels local and $trunk_levels trunk levels below the root; $repeater_count repeaters ([join $stages {, }])"
+    return [list $leaf_count $clone_count $buffer_count $repeater_count]
+}
+
+# Insertion delay (latest arrival at a clock pin, registers and SRAMs) and skew of each clock, over the
+# corners loaded (the slow corner's, where all are), as lines "clock_tree_report: ...". scripts/check_clocks.tcl
+# measures one corner and mode a session.
+proc clock_tree_report {} {
+    set lines {}
+    foreach clock {clk ring_clk} {
+        set latest 0.0
+        set earliest inf
+        set pins [all_registers -clock $clock -clock_pins]
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+        }
+        lappend lines [format "clock_tree_report: %-8s %5d clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
+            $clock [llength $pins] $earliest $latest [expr {$latest - $earliest}]]
+    }
+    return $lines
+}
+
+# BALANCE
+# The stages are equal in number but not in load, so some subtrees are early. Each round reads every
+# clock pin's arrival, finds for each tree buffer the latest arrival below it, and swaps the highest
+# buffers whose whole subtree is earlier than the latest pin by more than the skew target for the next
+# smaller clock buffer, as far as the smaller cell still drives its load. The timer must hold
+# propagated clocks and parasitics; it is updated after each round.
+set clock_buffer_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+
+proc clock_tree_nodes {port} {
+    # Returns a dictionary: buffer instance name -> list of child buffer names and clock pin names.
+    set block [ord::get_db_block]
+    set tree [dict create]
+    set pending [list [[$block findBTerm $port] getNet]]
+    set roots {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set driver [$net getFirstOutput]
+        set parent [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set name [$inst getName]
+            if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+                if {$parent eq ""} {
+                    lappend roots $name
+                } else {
+                    dict lappend tree $parent $name
+                }
+                dict set tree $name {}
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {$parent ne ""} {
+                dict lappend tree $parent "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return [list $roots $tree]
+}
+
+proc clock_balance {port target_skew rounds} {
+    global clock_buffer_steps
+    lassign [clock_tree_nodes $port] roots tree
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # Latest arrival below each node, leaves first.
+        array unset latest
+        set order {}
+        set pending $roots
+        while {[llength $pending]} {
+            set pending [lassign $pending node]
+            lappend order $node
+            foreach child [dict get $tree $node] {
+                if {[dict exists $tree $child]} {
+                    lappend pending $child
+                }
+            }
+        }
+        set top 0.0
+        foreach node [lreverse $order] {
+            set value 0.0
+            foreach child [dict get $tree $node] {
+                if {[dict exists $tree $child]} {
+                    set arrival $latest($child)
+                } else {
+                    set pin [get_pins $child]
+                    set arrival [get_property $pin arrival_max_rise]
+                    # A clock gate copy: the latest of its registers.
+                    set inst [[ord::get_db_block] findInst [file dirname $child]]
+                    if {[$inst findITerm GCLK] ne "NULL"} {
+                        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                            if {[$load isInputSignal]} {
+                                set arrival [expr {max($arrival, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise])}]
+                            }
+                        }
+                    }
+                }
+                set value [expr {max($value, $arrival)}]
+            }
+            set latest($node) $value
+            set top [expr {max($top, $value)}]
+        }
+        # Swap the highest early buffers.
+        set swapped 0
+        set pending $roots
+        while {[llength $pending]} {
+            set pending [lassign $pending node]
+            set buffers_below 0
+            foreach child [dict get $tree $node] {
+                incr buffers_below [dict exists $tree $child]
+            }
+            # Leaf drivers keep their size: the clock-pin slew limit binds them.
+            if {$buffers_below > 0 && $latest($node) < $top - $target_skew} {
+                set inst [[ord::get_db_block] findInst $node]
+                set step [lsearch $clock_buffer_steps [[$inst getMaster] getName]]
+                if {$step >= 0 && $step < [llength $clock_buffer_steps] - 1} {
+                    replace_cell [get_cells $node] [lindex $clock_buffer_steps [expr {$step + 1}]]
+                    incr swapped
+                }
+                continue
+            }
+            foreach child [dict get $tree $node] {
+                if {[dict exists $tree $child]} {
+                    lappend pending $child
+                }
+            }
+        }
+        puts [format "clock_balance: %s round %d, latest %.3f ns, %d buffers made smaller" $port $round $top $swapped]
+        if {$swapped == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
+# Delay and output slew of each stage of a clock tree, by level, as lines "clock_stage_report: ...":
+# level, count, mean and largest delay from input to output pin, largest output slew, mean load.
+proc clock_stage_report {port} {
+    lassign [clock_tree_nodes $port] roots tree
+    set block [ord::get_db_block]
+    set gates {}
+    foreach node [dict keys $tree] {
+        foreach child [dict get $tree $node] {
+            if {![dict exists $tree $child] && [string match */CLK $child]} {
+                set inst [$block findInst [file dirname $child]]
+                if {[clock_is_gate $inst]} {
+                    lappend gates [file dirname $child]
+                }
+            }
+        }
+    }
+    set lines {}
+    foreach node [concat [dict keys $tree] $gates] {
+        set inst [$block findInst $node]
+        set gate [clock_is_gate $inst]
+        set input [expr {$gate ? "CLK" : "A"}]
+        set output [expr {$gate ? "GCLK" : "X"}]
+        if {[string match *_root_buffer $node]} {
+            set kind root
+        } elseif {[regexp {_(trunk\d+|level\d+|repeater_\d+)_\d+$} $node -> kind]} {
+        } elseif {$gate} {
+            set kind gate_copy
+        } else {
+            set kind leaf
+        }
+        set delay [expr {[get_property [get_pins $node/$output] arrival_max_rise] - [get_property [get_pins $node/$input] arrival_max_rise]}]
+        set slew [get_property [get_pins $node/$output] slew_max_rise]
+        lappend stats($kind) [list $delay $slew]
+    }
+    foreach kind [lsort [array names stats]] {
+        set delays [lmap item $stats($kind) {lindex $item 0}]
+        set slews [lmap item $stats($kind) {lindex $item 1}]
+        lappend lines [format "clock_stage_report: %-8s %-12s %5d cells, delay mean %.3f max %.3f ns, output slew max %.3f ns" \
+            $port $kind [llength $delays] [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] \
+            [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::max {*}$slews]]
+    }
+    return $lines
+}
