@@ -6,42 +6,24 @@
 # tt against 150 ps. The far registers get a leaf buffer of their own beside them, fed from the net that
 # feeds the leaf buffer: a trunk net, routed on met3 and met4 under the clock rule.
 
+if {[info commands routed_wire_segments] eq {}} {
+    source [file join [file dirname [info script]] routed_faults.tcl]
+}
+
 # Resistance times capacitance of a net's routed wire, in ps, from the LEF's per-square resistance and
 # area and edge capacitance of each routing layer at its minimum width. Vias are left out.
 proc routed_wire_rc {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0.0
-    }
     set dbu [[$net getBlock] getDbUnitsPerMicron]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
     set resistance 0.0
     set capacitance 0.0
-    set previous {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$previous ne {}} {
-                set layer [$decoder getLayer]
-                set length [expr {(abs([lindex $point 0] - [lindex $previous 0])
-                    + abs([lindex $point 1] - [lindex $previous 1])) / double($dbu)}]
-                set width [expr {[$layer getWidth] / double($dbu)}]
-                # ohm per square, pF per um2 and pF per um of edge
-                set resistance [expr {$resistance + $length / $width * [$layer getResistance]}]
-                set capacitance [expr {$capacitance + $length * ($width * [$layer getCapacitance]
-                    + 2 * [$layer getEdgeCapacitance])}]
-            }
-            set previous $point
-        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            # A new path, or a via, starts from the next point.
-            set previous {}
-        }
+    foreach segment [routed_wire_segments $net] {
+        lassign $segment layer x0 y0 x1 y1
+        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        set width [expr {[$layer getWidth] / double($dbu)}]
+        # ohm per square, pF per um2 and pF per um of edge
+        set resistance [expr {$resistance + $length / $width * [$layer getResistance]}]
+        set capacitance [expr {$capacitance + $length * ($width * [$layer getCapacitance]
+            + 2 * [$layer getEdgeCapacitance])}]
     }
     return [expr {$resistance * $capacitance}]
 }

@@ -38,7 +38,6 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_flow_rc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file join $root flow rule_padding.tcl]
 set diode_master sky130_fd_sc_hd__diode_2
@@ -49,78 +48,13 @@ proc patch_note {message} {
 # NETS ACROSS AN SRAM
 # An SRAM obstructs met1 to met4. The overflow rounds of the ECO stage's incremental routes may still leave a
 # net's guides across one, and the detailed router then runs the wire straight over the macro (run 54: four
-# met2 shorts of two nets with two SRAMs). Such nets are taken from the router's report, whose every line
-# must be understood, and from the guides.
-set macro_insts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_insts $inst
-    }
-}
-set macro_short_nets {}
-set violations 0
-set handle [open $report_dir/$router_report r]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^violation type: } $line] || [regexp {^\s*bbox = \(} $line] || [string trim $line] eq ""} {
-        incr violations [regexp {^violation type: } $line]
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-        set nets {}
-        set with_macro 0
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                lappend nets $name
-            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-                set inst [$block findInst $name]
-                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-                    set with_macro 1
-                }
-            } elseif {![regexp {^(obs|pin|blkg)} $source]} {
-                error "patch: unparsed source '$source' in $router_report"
-            }
-        }
-        if {$with_macro} {
-            lappend macro_short_nets {*}$nets
-        }
-    } else {
-        error "patch: unparsed line in $router_report: $line"
-    }
-}
-close $handle
-# A guide on met1 to met4 that enters more than 5 um into an SRAM that the net has no pin on. Guides to an
-# SRAM's own pins reach into it (124 nets of run 54's database, with the address and clock nets).
-proc crosses_macro {net} {
-    global macro_insts dbu
-    set inset [expr {5 * $dbu}]
-    set own {}
-    foreach iterm [$net getITerms] {
-        lappend own [[$iterm getInst] getName]
-    }
-    foreach guide [$net getGuides] {
-        if {[[$guide getLayer] getRoutingLevel] > 4} {
-            continue
-        }
-        set box [$guide getBox]
-        foreach inst $macro_insts {
-            if {[$inst getName] in $own} {
-                continue
-            }
-            set macro [$inst getBBox]
-            if {[$box xMax] > [$macro xMin] + $inset && [$box xMin] < [$macro xMax] - $inset
-                    && [$box yMax] > [$macro yMin] + $inset && [$box yMin] < [$macro yMax] - $inset} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-set across_names [lsort -unique $macro_short_nets]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [crosses_macro $net]} {
-        lappend across_names [$net getName]
-    }
-}
-set across_names [lsort -unique $across_names]
-patch_note "$violations router violations in $router_report, [llength [lsort -unique $macro_short_nets]]\
+# met2 shorts of two nets with two SRAMs). Such nets are taken from the router's report and from the guides
+# (flow/routed_faults.tcl). Guides to an SRAM's own pins reach into it (124 nets of run 54's database, with
+# the address and clock nets), so only those into an SRAM that the net has no pin on count.
+source [file join $root flow routed_faults.tcl]
+lassign [router_report_faults $report_dir/$router_report $block] violations report_nets macro_short_nets
+set across_names [lsort -unique [concat $macro_short_nets [nets_across_macros $block]]]
+patch_note "$violations router violations in $router_report, [llength $macro_short_nets]\
     nets shorted with an SRAM, [llength $across_names] nets across an SRAM in all: $across_names"
 
 # ANTENNAS
@@ -154,50 +88,8 @@ if {$round == 2} {
     # slews before and after it (run 63; worst 1.03 ns on a 13-diode test-mode net driven by a buf_16). With
     # a 30% margin for every net it resized 4,150 cells and changed 18,348 nets (run 64, stopped). Here only
     # the nets still over the SDC's limit at some corner are repaired again, each with that margin.
-    set slew_limit {}
-    set handle [open [file join $root sdc mud.sdc] r]
-    regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} [read $handle] -> slew_limit
-    close $handle
-    if {$slew_limit eq {}} {
-        error "patch: no set_max_transition for the design in sdc/mud.sdc"
-    }
-    set slow_nets {}
-    set macro_pins 0
-    foreach corner $corners {
-        set report $report_dir/patch_2_slew_$corner.rpt
-        report_check_types -max_slew -violators -corner $corner -digits 4 > $report
-        set handle [open $report r]
-        foreach line [split [read $handle] \n] {
-            if {[regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
-                if {$slew <= $slew_limit} {
-                    # Over the SRAM's own 0.04 ns only: sign-off holds those pins to the SDC's limit.
-                    incr macro_pins
-                    continue
-                }
-                set pin [get_pins -quiet $name]
-                set bterm [$block findBTerm $name]
-                if {$pin eq {} && $bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-                    # A port: its net is taken through the pin that drives it.
-                    foreach iterm [[$bterm getNet] getITerms] {
-                        if {[$iterm isOutputSignal]} {
-                            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                        }
-                    }
-                }
-                if {$pin eq {}} {
-                    error "patch: pin $name of $report is not in the design"
-                }
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net eq {}} {
-                    error "patch: pin $name of $report has no net"
-                }
-                dict set slow_nets [get_full_name $net] $net
-            } elseif {![regexp {^\s*$|^max slew$|^Pin +Limit +Slew +Slack$|^-+$} $line]} {
-                error "patch: unparsed line in $report: $line"
-            }
-        }
-        close $handle
-    }
+    set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
+    set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/patch_2_slew macro_pins]
     foreach name [lsort [dict keys $slow_nets]] {
         rsz::repair_net_cmd [dict get $slow_nets $name] 0 30 0
     }
@@ -280,37 +172,8 @@ if {$antenna_before > 0 && $round == 1} {
     # The router's repair passes over a net that has diodes already (GRT-0243: three of the four nets left
     # after the first round on run 54's database had them). The second round puts a diode beside each gate
     # that is still over the ratio; legalization places it next to the gate's cell.
-    set pins {}
-    set net_name {}
-    set pin_name {}
-    set handle [open $report_dir/patch_${round}_antennas_before.txt r]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^Net: (\S+)$} $line -> net_name]} {
-            set pin_name {}
-        } elseif {[regexp {^  Pin: +(\S+)/(\S+) \(\S+\)$} $line -> inst_name term_name]} {
-            set pin_name [list $net_name $inst_name $term_name]
-        } elseif {[regexp {\(VIOLATED\)} $line]} {
-            if {$pin_name eq {}} {
-                error "patch: a violation without its pin in patch_${round}_antennas_before.txt"
-            }
-            dict set pins $pin_name 1
-        } elseif {![regexp {^\s*$|^    Layer: \S+$|^      (Partial|Cumulative) area ratio: +[0-9.]+$|^      Required ratio: +[0-9.]+ \((Gate|Side|Cumulative|Cumulative side) area\) ?$} $line]} {
-            error "patch: unparsed line in patch_${round}_antennas_before.txt: $line"
-        }
-    }
-    close $handle
-    set diode [[ord::get_db] findMaster $diode_master]
-    set count 0
-    foreach pin [dict keys $pins] {
-        lassign $pin net_name inst_name term_name
-        set gate [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        set inst [odb::dbInst_create $block $diode patch_diode_$count]
-        [$inst findITerm DIODE] connect $net
-        $inst setLocation {*}[$gate getLocation]
-        $inst setPlacementStatus PLACED
-        incr count
-    }
+    set count [diodes_beside_violating_gates $block $report_dir/patch_${round}_antennas_before.txt \
+        $diode_master patch_diode]
     patch_note "$count diodes beside the gates still over the ratio"
 }
 detailed_placement
@@ -325,28 +188,8 @@ patch_note "antenna repair done"
 
 # The nets across an SRAM lose their wires and guides and are routed again on their own, with overflow
 # rounds enough to take them round the macros. This is the session's only partial route.
-set routed 0
-foreach name $across_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "patch: net $name is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    grt::add_net_to_route $net
-    incr routed
-}
-if {$routed > 0} {
-    global_route -allow_congestion -congestion_iterations 30 \
-        -congestion_report_file $report_dir/patch_congestion.rpt
-}
-set still_across {}
-foreach name $across_names {
-    if {[crosses_macro [$block findNet $name]]} {
-        lappend still_across $name
-    }
-}
+set still_across [route_nets_again $block $across_names $report_dir/patch_congestion.rpt]
+set routed [llength $across_names]
 patch_note "$routed nets routed again, [llength $still_across] still with guides across an SRAM: $still_across"
 stage_done repair
 

@@ -1,30 +1,46 @@
-# Used by the reroute stage: faults on a routed database and the nets that must be routed again.
-# The patch stage holds its own copies of the router report's reading, of crosses_macro and of the slew
-# report's reading; they are to move here when that stage runs again.
+# Used by the patch and reroute stages: faults on a routed database and the nets that must be routed again.
 
-# Nets named in a detailed router's report, whose every line must be understood. Returns the number of
-# violations and the sorted names of the nets that they name.
-proc router_report_nets {path} {
+# A detailed router's report, whose every line must be understood. Returns the number of violations, the
+# sorted names of the nets that they name, and those of the nets shorted with an SRAM, which share a
+# sources line with an instance of a block master.
+proc router_report_faults {path block} {
     set nets {}
+    set sram_nets {}
     set violations 0
     set handle [open $path r]
     foreach line [split [read $handle] \n] {
         if {[regexp {^violation type: \S+$} $line]} {
             incr violations
         } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            set line_nets {}
+            set with_sram 0
             foreach source $sources {
                 if {[regexp {^net:(.+)$} $source -> name]} {
-                    lappend nets $name
-                } elseif {![regexp {^(obs|pin|blkg|inst):} $source]} {
+                    lappend line_nets $name
+                } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+                    set inst [$block findInst $name]
+                    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                        set with_sram 1
+                    }
+                } elseif {![regexp {^(obs|pin|blkg):} $source]} {
                     error "routed_faults: unparsed source '$source' in $path"
                 }
+            }
+            lappend nets {*}$line_nets
+            if {$with_sram} {
+                lappend sram_nets {*}$line_nets
             }
         } elseif {![regexp {^\s*bbox = \([0-9.]+, [0-9.]+\) - \([0-9.]+, [0-9.]+\) on Layer \S+$|^\s*$} $line]} {
             error "routed_faults: unparsed line in $path: $line"
         }
     }
     close $handle
-    set nets [lsort -unique $nets]
+    return [list $violations [lsort -unique $nets] [lsort -unique $sram_nets]]
+}
+
+# The number of violations and the nets that they name, every violation naming one.
+proc router_report_nets {path} {
+    lassign [router_report_faults $path [ord::get_db_block]] violations nets
     if {$violations > 0 && [llength $nets] == 0} {
         error "routed_faults: the violations in $path name no net"
     }
@@ -112,8 +128,13 @@ proc route_nets_again {block names congestion_report} {
 
 # Nets with a pin over the SDC's slew limit at some corner, from report_check_types, whose every line must
 # be understood. Pins over an SRAM's own 0.04 ns limit only are left out: sign-off holds those pins to the
-# SDC's limit. Returns a dict from net name to the timer's net.
-proc nets_over_slew_limit {slew_limit corners report_prefix} {
+# SDC's limit. Returns a dict from net name to the timer's net; the variable named by sram_pins_var, if
+# given, receives the number of pin reports left out.
+proc nets_over_slew_limit {slew_limit corners report_prefix {sram_pins_var {}}} {
+    if {$sram_pins_var ne {}} {
+        upvar 1 $sram_pins_var sram_pins
+    }
+    set sram_pins 0
     set slow_nets {}
     foreach corner $corners {
         set report ${report_prefix}_$corner.rpt
@@ -122,6 +143,7 @@ proc nets_over_slew_limit {slew_limit corners report_prefix} {
         foreach line [split [read $handle] \n] {
             if {[regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
                 if {$slew <= $slew_limit} {
+                    incr sram_pins
                     continue
                 }
                 set pin [get_pins -quiet $name]
@@ -158,15 +180,16 @@ proc sdc_slew_limit {sdc} {
     return $slew_limit
 }
 
-# Length of a net's routed wire in database units, vias left out.
-proc routed_wire_length {net} {
+# Segments of a net's routed wire in database units, as {layer x0 y0 x1 y1} with the layer's object, in the
+# wire's order; vias are left out. A path, junction, short or via starts from the next point again.
+proc routed_wire_segments {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0
+        return {}
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    set length 0
+    set segments {}
     set previous {}
     while {1} {
         set op [$decoder next]
@@ -176,14 +199,24 @@ proc routed_wire_length {net} {
         if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
             set point [$decoder getPoint]
             if {$previous ne {}} {
-                incr length [expr {abs([lindex $point 0] - [lindex $previous 0])
-                    + abs([lindex $point 1] - [lindex $previous 1])}]
+                lappend segments [list [$decoder getLayer] [lindex $previous 0] [lindex $previous 1] \
+                    [lindex $point 0] [lindex $point 1]]
             }
             set previous $point
         } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
                 $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
             set previous {}
         }
+    }
+    return $segments
+}
+
+# Length of a net's routed wire in database units, vias left out.
+proc routed_wire_length {net} {
+    set length 0
+    foreach segment [routed_wire_segments $net] {
+        lassign $segment layer x0 y0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
     return $length
 }
@@ -194,41 +227,20 @@ proc wire_midpoint {net from to} {
     lassign $from fx fy
     lassign $to tx ty
     set best [list [expr {($fx + $tx) / 2}] [expr {($fy + $ty) / 2}]]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $best
-    }
     set step [expr {5 * [[$net getBlock] getDbUnitsPerMicron]}]
     set best_gap inf
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set previous {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$previous ne {}} {
-                lassign $previous x0 y0
-                lassign $point x1 y1
-                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-                set samples [expr {max(1, $length / $step)}]
-                for {set i 0} {$i <= $samples} {incr i} {
-                    set x [expr {$x0 + ($x1 - $x0) * $i / $samples}]
-                    set y [expr {$y0 + ($y1 - $y0) * $i / $samples}]
-                    set gap [expr {abs(abs($x - $fx) + abs($y - $fy) - abs($x - $tx) - abs($y - $ty))}]
-                    if {$gap < $best_gap} {
-                        set best_gap $gap
-                        set best [list $x $y]
-                    }
-                }
+    foreach segment [routed_wire_segments $net] {
+        lassign $segment layer x0 y0 x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set samples [expr {max(1, $length / $step)}]
+        for {set i 0} {$i <= $samples} {incr i} {
+            set x [expr {$x0 + ($x1 - $x0) * $i / $samples}]
+            set y [expr {$y0 + ($y1 - $y0) * $i / $samples}]
+            set gap [expr {abs(abs($x - $fx) + abs($y - $fy) - abs($x - $tx) - abs($y - $ty))}]
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                set best [list $x $y]
             }
-            set previous $point
-        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set previous {}
         }
     }
     return $best
