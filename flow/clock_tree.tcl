@@ -7,7 +7,8 @@ set clock_free_leaf_load 0.045            ;# estimated load of a clkbuf_4 leaf a
 set clock_level_fanout {16 12}            ;# drivers under a branch buffer and under a region tap at most
 set clock_level_load {0.3 0.45}           ;# their estimated loads at most, pF
 set clock_trunk_fanout 3                  ;# region taps or trunk buffers under one trunk buffer
-set clock_top_fanout 4                    ;# trunk buffers under the root buffer
+set clock_top_fanout 5                    ;# trunk buffers under the root buffer
+set clock_trunk_share 0.35                ;# an upper trunk buffer's share of the way to its taps
 set clock_trunk_segment 1500.0            ;# longest trunk wire that one buffer drives, um
 set clock_balance_skew 0.3                ;# balance subtrees to this much below the latest clock pin, ns
 set clock_balance_rounds 8
@@ -76,7 +77,7 @@ proc clock_sinks {port} {
 proc clock_load {items pin_cap} {
     global clock_wire_cap clock_steiner_share
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [clock_centre $items] cx cy
+    lassign [centre_of $items] cx cy
     set wire 0.0
     foreach item $items {
         set wire [expr {$wire + abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
@@ -103,14 +104,11 @@ proc clock_clusters {items limit load pin_cap} {
         [clock_clusters [lrange $items $half end] $limit $load $pin_cap]]
 }
 
-proc clock_centre {items} {
-    set x 0
-    set y 0
-    foreach item $items {
-        incr x [lindex $item 0]
-        incr y [lindex $item 1]
-    }
-    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+proc clock_median {values} {
+    set values [lsort -integer $values]
+    set high [expr {[llength $values] / 2}]
+    set low [expr {([llength $values] - 1) / 2}]
+    return [expr {([lindex $values $low] + [lindex $values $high]) / 2}]
 }
 
 # A legal spot for a buffer: inside the L core and outside every SRAM by the keep-out.
@@ -156,6 +154,44 @@ proc clock_spot {x y} {
     return [list $x $y]
 }
 
+# The scan enable tree's leaf nets reach every register's SCE. A gate copy takes its SCE from the leaf net
+# whose driver is nearest, where the gate's own SCE is on that tree, rather than adding its load to the
+# gate's leaf net.
+proc clock_test_enable_net {gate_pin x y} {
+    set block [ord::get_db_block]
+    if {![info exists ::clock_test_enable_drivers]} {
+        set nets {}
+        foreach inst [$block getInsts] {
+            set pin [$inst findITerm SCE]
+            if {$pin ne "NULL" && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+                dict set nets [[$pin getNet] getName] 1
+            }
+        }
+        set ::clock_test_enable_drivers {}
+        foreach name [dict keys $nets] {
+            set driver [[$block findNet $name] getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend ::clock_test_enable_drivers [list {*}[[$driver getInst] getLocation] $name]
+            }
+        }
+    }
+    set own [[$gate_pin getNet] getName]
+    if {[lsearch -index 2 $::clock_test_enable_drivers $own] < 0} {
+        return [$gate_pin getNet]
+    }
+    set nearest $own
+    set nearest_distance inf
+    foreach driver $::clock_test_enable_drivers {
+        lassign $driver dx dy name
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    return [$block findNet $nearest]
+}
+
 proc clock_new_net {name} {
     set block [ord::get_db_block]
     set net [odb::dbNet_create $block $name]
@@ -183,7 +219,7 @@ proc clock_new_buffer {master_name name x y input_net} {
 proc build_clock_tree {port} {
     global clock_leaf_registers clock_leaf_load clock_free_leaf_load clock_level_fanout clock_level_load clock_top_fanout
     global clock_trunk_segment clock_buffer clock_leaf_buffer clock_trunk_fanout
-    global clock_macro_buffer clock_pin_cap clock_buffer_pin_cap
+    global clock_macro_buffer clock_pin_cap clock_buffer_pin_cap clock_trunk_share
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set port_net [[$block findBTerm $port] getNet]
@@ -220,7 +256,7 @@ proc build_clock_tree {port} {
             [expr {$class eq "free" ? $clock_free_leaf_load : $clock_leaf_load}] $clock_pin_cap]
         set first 1
         foreach cluster $clusters {
-            lassign [clock_centre $cluster] x y
+            lassign [centre_of $cluster] x y
             if {$class eq "free"} {
                 set name ${port}_leaf_$leaf_count
                 set net [clock_new_net $name]
@@ -240,9 +276,8 @@ proc build_clock_tree {port} {
                     lassign [clock_spot $x $y] gx gy
                     $inst setLocation $gx $gy
                     $inst setPlacementStatus PLACED
-                    foreach pin {GATE SCE} {
-                        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
-                    }
+                    [$inst findITerm GATE] connect [[$gate findITerm GATE] getNet]
+                    [$inst findITerm SCE] connect [clock_test_enable_net [$gate findITerm SCE] $gx $gy]
                     set net [clock_new_net ${class}_copy_$clone_count]
                     [$inst findITerm GCLK] connect $net
                     [$inst findITerm CLK] connect $port_net
@@ -276,7 +311,7 @@ proc build_clock_tree {port} {
         set pin_cap [expr {$level == 0 ? $clock_pin_cap : $clock_buffer_pin_cap}]
         set parents {}
         foreach cluster [clock_clusters $drivers $fanout $load $pin_cap] {
-            lassign [clock_centre $cluster] x y
+            lassign [centre_of $cluster] x y
             set inst [clock_new_buffer $clock_buffer ${port}_level${level}_$buffer_count $x $y $port_net]
             incr buffer_count
             foreach item $cluster {
@@ -289,9 +324,7 @@ proc build_clock_tree {port} {
 
     # TRUNK
     # From the root buffer at the port down to the region taps, in as many levels as the fanouts need for
-    # every tap. Each trunk buffer drives a group of the taps below it; it stands on the way from its parent
-    # to the median of its group's taps (in x and in y), at the share of the way that spaces the remaining
-    # trunk levels evenly, so that the last trunk level stands at the median itself.
+    # every tap. Each trunk buffer drives a group of the taps below it.
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set root [clock_new_buffer $clock_buffer ${port}_root_buffer [$pin_box xMin] [$pin_box yMin] $port_net]
     set trunk_levels 0
@@ -313,16 +346,17 @@ proc build_clock_tree {port} {
         set limit [expr {int(ceil([llength $taps] / double($fanout)))}]
         lassign [$parent getLocation] px py
         foreach group [clock_clusters $taps $limit 1e9 0] {
-            # The median of the group's taps, and the buffer a share of the way there from the parent
-            # that spaces the remaining trunk levels evenly.
-            set xs [lsort -integer [lmap tap $group {lindex $tap 0}]]
-            set ys [lsort -integer [lmap tap $group {lindex $tap 1}]]
-            set high [expr {[llength $xs] / 2}]
-            set low [expr {([llength $xs] - 1) / 2}]
-            set mx [expr {([lindex $xs $low] + [lindex $xs $high]) / 2}]
-            set my [expr {([lindex $ys $low] + [lindex $ys $high]) / 2}]
-            set x [expr {$px + ($mx - $px) / $remaining}]
-            set y [expr {$py + ($my - $py) / $remaining}]
+            # The last trunk level stands at the median of its parent and its taps. A level above it stands
+            # a share of the way from its parent to the median of its taps.
+            if {$remaining == 1} {
+                set xs [concat $px [lmap tap $group {lindex $tap 0}]]
+                set ys [concat $py [lmap tap $group {lindex $tap 1}]]
+                set x [clock_median $xs]
+                set y [clock_median $ys]
+            } else {
+                set x [expr {int($px + ([clock_median [lmap tap $group {lindex $tap 0}]] - $px) * $clock_trunk_share)}]
+                set y [expr {int($py + ([clock_median [lmap tap $group {lindex $tap 1}]] - $py) * $clock_trunk_share)}]
+            }
             set inst [clock_new_buffer $clock_buffer ${port}_trunk[expr {$remaining - 1}]_$buffer_count $x $y $port_net]
             incr buffer_count
             lappend connections [list $level $parent $inst]

@@ -79,6 +79,17 @@ proc check_supplies {} {
     }
 }
 
+# Mean location of a list of items, whose x and y stand at the given indices.
+proc centre_of {items {x_index 0} {y_index 1}} {
+    set x 0
+    set y 0
+    foreach item $items {
+        incr x [lindex $item $x_index]
+        incr y [lindex $item $y_index]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
 proc stage_done {name} {
     puts "STAGE $name done in [expr {[clock seconds] - $::stage_start}] s"
 }

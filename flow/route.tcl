@@ -70,7 +70,7 @@ if {$step eq "global"} {
     # ECO stage repairs on the extracted parasitics of the routed database.
 
     # GLOBAL ROUTE
-    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
     write_db $build_dir/5_0_global_route.odb
     stage_done global_route
 

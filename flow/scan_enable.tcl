@@ -19,22 +19,12 @@ proc split_by_location {items limit {vertical 1}} {
         [split_by_location [lrange $items $half end] $limit [expr {!$vertical}]]]
 }
 
-proc centre {group} {
-    set x 0
-    set y 0
-    foreach item $group {
-        incr x [lindex $item 1]
-        incr y [lindex $item 2]
-    }
-    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
 proc build_level {loads limit master prefix} {
     global block
     set drivers {}
     set index 0
     foreach group [split_by_location $loads $limit] {
-        lassign [centre $group] x y
+        lassign [centre_of $group 1 2] x y
         set buffer [odb::dbInst_create $block $master ${prefix}_$index]
         set net [odb::dbNet_create $block ${prefix}_net_$index]
         [$buffer findITerm X] connect $net
