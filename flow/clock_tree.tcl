@@ -192,8 +192,10 @@ proc clock_test_enable_net {gate_pin x y} {
     return [$block findNet $nearest]
 }
 
+# Nets take a suffix: Verilator rejects an instance and a wire of the same name in the written netlist.
 proc clock_new_net {name} {
     set block [ord::get_db_block]
+    set name ${name}_net
     set net [odb::dbNet_create $block $name]
     if {$net eq "NULL"} {
         error "clock tree: net $name exists"
