@@ -156,26 +156,124 @@ edge            group                       anchor
 ==============  ==========================  ===================================
 west            mf stream (60 pins)         centre of the mf pair channel
 west            corr stream (59 pins)       centre of the sm pair channel
-south           test_mode, scan_en, scan    below the buffer column
-south           rst_n, clk                  5/12 of the width, at the elbow
+south           test_mode, scan_en          below the buffer column
+south           scan_in, scan_out           each below its chain's end (below)
+south           rst_n                       5/12 of the width, at the elbow
 south           soft bits (72 pins)         200 um west of the bank block
 notch south     ring_out_frame, ring_out    from 20 um east of the notch corner
+notch south     clk                         200 um east of the notch corner
 notch west      ring_rst_n, ring_clk,       from 20 um north of the notch corner
                 ring_in
 ==============  ==========================  ===================================
 
+The scan pins are placed by the floorplan beside the test pins and moved by
+the place stage once the chains are stitched: scan_in[i] to the south edge
+below chain i's first flop and scan_out[i] below its last, at the nearest
+free pin position. Each chain starts and ends near the south edge (Scan,
+below), so no scan pin drives or takes a long wire. Until run 76 the pins
+stood under the buffer column, and scan_out[5] to scan_out[7] ran 1,300 um of
+met1 along the south edge from their chains' ends. ``make check-floorplan``
+holds each scan pin within 60 um, in x, of its chain's end.
+
 Clocking
 --------
 
-clk enters on the south edge at 5/12 of the width, which is the x of the L's
-centroid, so that the tree reaches the input buffers and the bank block over
-similar distances. The tree targets an insertion delay of at most 3.5 ns and a
-skew of at most 0.6 ns, SRAM clock pins included. ring_clk enters on the
-notch's west edge next to the ring node at the notch corner. It clocks the
-ring node and its side of the configuration crossing only.
+clk enters on the notch's south edge, 200 um east of the notch corner. The
+architecture's plan put it on the south edge at the elbow (5/12 of the width);
+from there the farthest clock pin on run 76's placement lies 3,973 um away
+(Manhattan) and the farthest SRAM clock pin 3,461 um. From the notch edge the
+figures are 3,224 um and 2,759 um, and half the clock pins lie within
+1,145 um. Moving the pin is a floorplan change and needs no RTL change.
+ring_clk enters on the notch's west edge next to the ring node at the notch
+corner. It clocks the ring node and its side of the configuration crossing
+only. Until the clock tree stage runs, placement times clocks as ideal.
 
-The clock tree stage applies rule 1 below. Until it runs, placement times
-clocks as ideal.
+The targets are an insertion delay of at most 3.5 ns and a skew of at most
+0.6 ns at every corner and in both modes, SRAM clock pins included, and a
+clock-pin slew under 150 ps at tt.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+``flow/clock_tree.tcl`` builds both trees by script. It finds the sinks by
+walking each clock port's net: registers, the clock gates and the registers
+behind them, and the SRAM clock pins. Every clock pin is then six stages
+from the port::
+
+    port - root buffer - trunk (2 levels) - region taps - branch buffers - leaf drivers - clock pins
+
+* Leaf drivers. Ungated registers are grouped into clusters of at most 16
+  under a clkbuf_4. Gated registers are grouped per clock gate, and each
+  cluster gets a copy of its unit's gate (sdlclkp_4, same enable and test
+  enable), so the gating is at the leaf and a gated register passes as many
+  stages as an ungated one. Each SRAM clock pin gets a clkbuf_2 beside it.
+  A leaf's estimated load stays under 0.045 pF, where sdlclkp_4 and
+  clkbuf_4 reach 0.15 ns of slew at tt.
+* Branch buffers and region taps (clkbuf_16) group the leaf drivers, and then
+  the branch buffers, under at most 16 and 12 loads and estimated loads of
+  0.3 and 0.45 pF.
+* Trunk (clkbuf_16). The root buffer stands at the pin and drives five
+  trunk buffers, each of which drives three more, which drive the region
+  taps. A first-level trunk buffer stands 0.35 of the way from the root to
+  the median of the taps it serves. A second-level one stands at the median
+  of its parent and its taps, where a shortest rectilinear route from the
+  parent to the taps branches.
+* Balance. The stage counts are equal but the loads are not. With propagated
+  clocks on the legalized tree, each round finds, for every buffer above the
+  leaves, the latest clock pin below it, and gives the highest buffers whose
+  whole subtree arrives more than 0.3 ns before the latest pin the next
+  smaller clkbuf. Leaf drivers keep their size, since the slew limit binds
+  them.
+
+Loads are estimated from placement at a clock wire capacitance calibrated to
+routing: 0.163 fF/um, 0.76 times met3's 0.215 fF/um, which is the mean ratio
+of extracted (ss) to estimated wire capacitance on run 76's trunk nets.
+
+Delay budget at ss
+~~~~~~~~~~~~~~~~~~
+
+Each stage's delay is read from the ss Liberty (with the constraints' 5% late
+derate) at the mean load of its level in the trial of this structure on run
+78's placement and at the output slew of the stage before. Wire resistance is
+left out: 1 mm of met3 adds about 0.02 ns.
+
+============  ============  =========  ============  ===========  ==========
+stage         cell          load (pF)  delay (ns)    output slew  sum (ns)
+============  ============  =========  ============  ===========  ==========
+root          clkbuf_16     0.30       0.57          0.47         0.57
+trunk 1       clkbuf_16     0.27       0.70          0.42         1.27
+trunk 2       clkbuf_16     0.13       0.53          0.22         1.80
+region tap    clkbuf_16     0.17       0.49          0.28         2.28
+branch        clkbuf_16     0.12       0.45          0.21         2.73
+leaf (gate)   sdlclkp_4     0.032      0.47          0.19         3.20
+============  ============  =========  ============  ===========  ==========
+
+The port's own driver (the constraints' buf_4) adds about 0.1 ns. A clkbuf_4
+leaf at its mean load of 0.029 pF takes 0.44 ns and a clkbuf_2 at an SRAM
+clock pin 0.32 ns, which balancing makes up above them. The first two stages
+cost most: the root and the first trunk level drive 0.27 to 0.30 pF each, and
+their slow output slews slow the stages after them.
+
+Measured on the tree stage's database (run 79, placement estimate, ss), the
+mean stage delays were 0.55 ns (root), 0.69 and 0.57 ns (trunk), 0.53 ns
+(region taps), 0.49 ns (branches) and 0.48 ns (gate copies): within 0.04 ns of
+the budget but for the second trunk level (0.57 against 0.53 ns). clk's
+insertion delay was 3.140 to 3.644 ns and its skew 0.504 ns. The latest pins
+are factor-bank registers in the east arm, whose sparse leaves stand far from
+their region tap, and their path runs 0.14 ns over the 3.5 ns target.
+Run 79 built the trunk with four first-level buffers, halfway to the median of
+their taps, and the second level at the median of its taps alone, which sent
+the east arm's path from (2,038, 791) to (2,694, 79) and back to its tap at
+(2,237, 318) um. The trunk placement above gave 2.976 to 3.480 ns and a skew
+of 0.504 ns in a trial on run 78's placement (same estimate).
+
+Routed and extracted, run 79's tree measured far less than its estimate: clk
+2.027 to 2.443 ns with a skew of 0.416 ns at ss, 1.116 to 1.357 ns at tt and
+0.741 to 0.907 ns at ff, on the route stage's database of run 81. The
+placement estimate takes a gate copy's leaf net at two to three times its
+routed capacitance, so the budget above holds margin at the leaves.
+
+Rule 1 below applies to the nets between the root and the leaf drivers.
 
 Power grid
 ----------

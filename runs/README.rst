@@ -791,3 +791,43 @@ flow unless a later row carries it.
      - 1,216,800
      -
      - 012-reroute-rounds.rst
+   * - 78
+     - synthesis, floorplan and placement in an empty build/ (clk on the notch's south edge, scan pins at their chains' ends)
+     - -0.19
+     - -1.69
+     -
+     -
+     -
+     - 896,929 at the floorplan
+     - 4 + 0.6 + 23
+     - 013-designed-clock-tree.rst
+   * - 79
+     - clock tree stage with the tree by script: clk 3.140 to 3.644 ns, skew 0.504 ns at ss (placement estimate)
+     - -0.22
+     - -1.28
+     - met
+     -
+     -
+     -
+     - 15
+     - 013-designed-clock-tree.rst
+   * - 80
+     - global route (50 overflow rounds; 30 left 105 overflow and stopped the stage)
+     - -0.23 (placement estimate)
+     - -1.67
+     -
+     - 0
+     -
+     -
+     - 29
+     - 013-designed-clock-tree.rst
+   * - 81
+     - detailed route of run 80: 0 violations after 8 passes; clk 2.027 to 2.443 ns, skew 0.416 ns at ss routed; rule 1: 4,811 departures, rule 3: 4
+     - -2.17
+     - -155.2
+     - +0.07
+     -
+     - 0
+     -
+     - 63
+     - 013-designed-clock-tree.rst

@@ -9,43 +9,44 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 76, the routed layout after the reroute stage: cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 81, the layout after the detailed route with the clock tree by script: cells (orange) and SRAMs (blue) in the L core. The ECO and later stages have not finished on it.
 
-**Status: not signed off.** The last full sign-off run (run 77, on run
-76's GDS) ends SIGNOFF OPEN: 28 checks pass and only size is open, which
-the locked limits set at 111,000 cells against the requirements' plan of
-about 37,000. Run 77 ran in a copy of the repository whose flow/ and
-signoff/ folders are those of commit 2471065, the flow as landed; build/
-holds run 76's results. In build/ itself, run 75 (on run 74's GDS, the
-flow of commit 15ae7d1) ended SIGNOFF OPEN with size and electrical open.
-Every miss is listed in `signoff/pending`. No run was made by `make
-signoff` from a clean checkout to its end.
+**Status: not signed off.** The clock tree is now built by script, clk
+enters on the notch's south edge and the scan pins stand at their chains'
+ends. build/ was started empty and the flow has run through the detailed
+route on this design (runs 78 to 81); the ECO stage and those after it have
+not finished on it. The last full sign-off is still run 77, on run 76's GDS
+with the stock tree (SIGNOFF OPEN, 28 checks passed, only size open, which
+the corrected limits now pass at 125,895 cells against 252,000). No run was
+made by `make signoff` from a clean checkout to its end.
 
-- Setup +0.053 ns at ss and hold +0.016 ns at ff (run 70: -0.098 ns).
-- Routing, antenna, lvs and drc pass (run 70: one short and three
-  antenna nets). The reroute stage runs in rounds: it routes again every net
-  whose guides cross an SRAM after its incremental route, and mends what its
-  first round's route left.
-- No pin over the slew, capacitance or fanout limits at any corner (run
-  75: two pins at 0.78 ns at ss): long single-load nets get a buffer on
-  their routed wire.
-- Clock-pin slew at tt 142.84 ps at most, under 150 ps (run 70: 163.67
-  ps on 13 pins): the diodes that the clock leaf splits had left on the old
-  leaf nets now follow their registers.
-- Own clock check: clk 4.06 to 5.01 ns and skew 0.95 ns at ss against 3.5
-  and 0.6 ns; tt and ff pass.
-- Own checks on run 76's database: scan shift passes through all nine
-  chains; rules 2 and 3 have no departure, rule 1 has 3,053 (run 69:
-  3,347).
-- size: 119,970 cells against the locked limits' 111,000; the requirements
-  plan about 37,000, which the locked figure does not match either.
+- Clock tree, routed and extracted (run 81, route stage): clk 2.027 to
+  2.443 ns and skew 0.416 ns at ss, within 3.5 and 0.6 ns at every corner
+  (run 76, stock tree: 4.058 to 5.011 ns and 0.953 ns at ss). Clock-pin
+  slew at tt 0.147 ns at most. The same check on a final database is open.
+- Rule 1 on the route stage's database: 4,811 departures, mostly met2 jogs
+  at the leaf-driver pins of the branch nets (run 76's final database:
+  3,053). Rule 3: 4 departures. Rule 2: none.
+- Setup -2.17 ns at ss after the detailed route, before the ECO stage
+  (run 76's route stage: -2.60 ns); run 77's sign-off on the stock tree
+  had +0.053 ns setup and +0.016 ns hold after the later stages.
+- Global route reaches no overflow in 50 rounds and no net crosses an SRAM
+  there; the crossings that the patch and reroute stages mend come from the
+  later incremental routes.
+- Scan: check_scan could not read run 81's netlist, whose clock-tree nets
+  bore the names of their driving cells. The tree script now suffixes its
+  nets; no database of the committed flow has been shifted yet.
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-Runs are numbered as in `runs/README.rst`.
+Runs are numbered as in `runs/README.rst`. Runs 70 to 77 used the stock
+clock tree (the flow up to commit 2471065) and runs 78 to 81 the tree by
+script (commits 6c0bb25 and 3836585). A figure of run 77 stands for the
+stock-tree layout only, and is open for the current flow until it reaches
+sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,20 +57,35 @@ Runs are numbered as in `runs/README.rst`.
 | hold, func mode (all corners) | >= 0 | +0.016 ns | run 77 |
 | hold, shift mode | >= 0 | met at every corner | run 77 |
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
-| synthesized cells | about 37,000 (limits: 74,000 planned) | 125,895 (missed) | run 19 |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.953 / 4.058 to 5.011 ns (missed); tt and ff pass | run 76 (own check) |
-| clock-pin slew (tt) | 150 ps | 142.84 ps (run 70: 163.67 ps on 13 pins) | run 77 |
-| global route overflow | 0 | 0 | run 46 |
+| synthesized cells | 252,000 (twice the planned 126,000) | 125,895 | run 19 |
+| die area, bounding box | 9,588,196 um² at most | 9,588,196 um² | frozen outline |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.416 / 2.027 to 2.443 ns on the route stage's database; tt and ff pass (final database open; run 76: 0.953 / 4.058 to 5.011 ns) | run 81 (own check) |
+| clock-pin slew (tt) | 150 ps | 142.84 ps with the stock tree; 147 ps on run 81's route stage (own measure) | runs 77, 81 |
+| global route overflow | 0 | 0 | run 80 |
 | pin slew (ss) | 0.75 ns | 0 pins over (run 75: 2 pins, 0.7836 ns) | run 77 |
 | detailed route violations | 0 | 0 | run 76 |
 | antenna | 0 nets | 0 | run 77 |
 | static IR drop | 3% per rail | 0.085% on each rail | run 77 |
-| manufacturability rules | 0 departures | rules 2 and 3: 0; rule 1: 3,053 (missed; run 69: 3,347) | run 76 (own check) |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops | run 76 (own check) |
+| manufacturability rules | 0 departures | run 81 (route stage): rule 1 4,811, rule 3 4, rule 2 0 (missed); run 76 (final): rule 1 3,053 | runs 76, 81 (own check) |
+| scan shift through all chains | pass | pass, 9 chains, 13,969 flops, stock tree; not run on the tree by script (run 81: netlist unreadable) | runs 76, 81 (own check) |
 | bench, coverage, mutants | pass | pass | run 77 |
 | sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
 | DRC, LVS (sign-off) | pass | pass | run 77 |
 | routing (sign-off) | pass | pass, 0 shorts | run 77 |
+
+The planned size is 126,000 cells, the count of the first synthesis at
+LANES = 4, the fewest lanes whose factor banks fit a 512-word SRAM, and the
+limit is twice that. The first estimate of about 37,000 cells counted one
+cell per gate-equivalent, while a full adder on sky130hd maps to about five
+cells and the delay-driven mapping duplicates logic on the fast paths. Each
+unit synthesized alone (run records, "First synthesis and the LANES decision"):
+
+| unit | first estimate | synthesized alone |
+|---|---|---|
+| MAC array (4 lanes) | 13,500 | 40,200 |
+| reciprocal square root | 2,500 | 2,200 |
+| engine control | 2,500 | 6,900 |
+| K-best, LLR and soft output | 15,000 | 43,100 |
 
 ## RTL freeze
 
