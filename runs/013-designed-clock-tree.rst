@@ -246,7 +246,7 @@ The tree script named each net after the cell that drives it, for the gate
 copies, the branch buffers, the region taps and the trunk (1,761 nets on
 this database). Its nets now take the suffix ``_net``, and a trial of the
 script on run 78's placement leaves no net named like a cell, with the same
-tree. Runs 79 to 82 keep the old names, so their netlist cannot be
+tree. Runs 79 to 81 and the ECO stage after them keep the old names, so their netlist cannot be
 simulated, and the chains of this tree have not been shifted yet.
 
 What is open
@@ -264,3 +264,5 @@ What is open
   0.35 of the way, the second level at the median of parent and taps, and
   the gate copies' test enable from the nearest scan-enable leaf) ran in a
   trial only (2.976 to 3.480 ns on the placement estimate).
+* The time of ``make signoff`` (above): the ECO, patch and reroute stages
+  must shrink before one clean rebuild fits a session.
