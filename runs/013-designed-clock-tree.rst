@@ -249,6 +249,27 @@ script on run 78's placement leaves no net named like a cell, with the same
 tree. Runs 79 to 81 and the ECO stage after them keep the old names, so their netlist cannot be
 simulated, and the chains of this tree have not been shifted yet.
 
+Trial of the committed tree stage
+---------------------------------
+
+The tree stage of commit 8e89693 ran on run 78's placement in a run folder
+of its own (MUD_RUN_DIR), 24 minutes beside the ECO stage::
+
+    clock_tree_report: clk      13722 clock pins, insertion 2.976 to 3.480 ns, skew 0.504 ns
+    clk: 13722 clock pins, insertion 2.976 to 3.480 ns, skew 0.504 ns, 125 pins over 0.15 ns of typical slew (worst 0.210)
+
+Setup after its repair is -0.20 ns (TNS -1.16 ns) and hold is met, on the
+placement estimate. ``check_scan`` could read this netlist and found all
+nine chains (13,969 flops), but failed before any shift::
+
+    FAIL   1 nets have more than one driver: {soft_data[29]}
+
+Chain 6 ends on soft_data[29]_reg, whose Q drives the output port
+soft_data[29], and the stitch hangs scan_out[6] on that same net. The
+netlist then ties two output ports together. Run 76's chains ended on other
+flops. The stitch has to give scan_out its own buffer where the last flop's
+net carries a port; that change reruns the place stage and has not been made.
+
 What is open
 ------------
 
@@ -259,10 +280,12 @@ What is open
 * Rule 1 at its cause: the pin-access jogs of the branch nets. Rule 3 has
   four departures on this database.
 * The scan chains of this tree: check_scan could not read the netlist of
-  runs 79 to 81 (see above).
-* The trunk placement of commit 4fe9fa9 (five first-level trunk buffers at
-  0.35 of the way, the second level at the median of parent and taps, and
-  the gate copies' test enable from the nearest scan-enable leaf) ran in a
-  trial only (2.976 to 3.480 ns on the placement estimate).
+  runs 79 to 81, and on the committed tree stage it fails on scan_out[6],
+  which shares the net of the output port soft_data[29] (see above).
+* The tree of commit 8e89693 (five first-level trunk buffers at 0.35 of
+  the way, the second level at the median of parent and taps, the gate
+  copies' test enable from the nearest scan-enable leaf, suffixed net names)
+  ran as a tree stage in a trial (2.976 to 3.480 ns on the placement
+  estimate) and has not been routed.
 * The time of ``make signoff`` (above): the ECO, patch and reroute stages
   must shrink before one clean rebuild fits a session.

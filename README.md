@@ -34,8 +34,10 @@ made by `make signoff` from a clean checkout to its end.
   there; the crossings that the patch and reroute stages mend come from the
   later incremental routes.
 - Scan: check_scan could not read run 81's netlist, whose clock-tree nets
-  bore the names of their driving cells. The tree script now suffixes its
-  nets; no database of the committed flow has been shifted yet.
+  bore the names of their driving cells; the tree script now suffixes its
+  nets. On the committed tree stage (a trial) it finds all nine chains but
+  fails: scan_out[6] shares the net of the output port soft_data[29], whose
+  flop ends chain 6. The stitch has to buffer such a chain end.
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
