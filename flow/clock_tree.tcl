@@ -1,9 +1,11 @@
 # SETTINGS
 # The structure and its delay budget are in the floorplan notes (Clocking). Leaf loads keep the clock-pin
-# slew under 0.15 ns at tt, where sdlclkp_4 and clkbuf_4 reach it at about 0.047 pF.
+# slew under 0.15 ns at tt, where sdlclkp_4 and clkbuf_4 reach it at about 0.047 pF. The estimate runs
+# below the timer's on sparse leaves, so the limit keeps 0.007 pF in hand (at 0.045 pF, 36 clock pins of
+# run 97's placement were over 0.15 ns at tt before repair; at 0.040, 14).
 set clock_leaf_registers 16               ;# clock pins under one leaf driver at most
-set clock_leaf_load 0.045                 ;# estimated load of a clock gate copy at most, pF
-set clock_free_leaf_load 0.045            ;# estimated load of a clkbuf_4 leaf at most, pF
+set clock_leaf_load 0.040                 ;# estimated load of a clock gate copy at most, pF
+set clock_free_leaf_load 0.040            ;# estimated load of a clkbuf_4 leaf at most, pF
 set clock_level_fanout {16 12}            ;# drivers under a branch buffer and under a region tap at most
 set clock_level_load {0.22 0.3}           ;# their estimated loads at most, pF
 set clock_trunk_fanout 5                  ;# region taps or trunk buffers under one trunk buffer
@@ -18,6 +20,7 @@ set clock_pin_cap 0.002                   ;# a register clock pin or clock gate 
 set clock_buffer_pin_cap 0.007            ;# clkbuf_16 input, pF
 set clock_steiner_share 0.9               ;# routed wire against the sum of distances from the centre
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_inverter sky130_fd_sc_hd__clkinv_16   ;# the last trunk level and the region taps, a pair on each path
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4     ;# near the clock gate copies' delay at the leaf load
 set clock_macro_buffer sky130_fd_sc_hd__clkbuf_2    ;# one SRAM clock pin
 set clock_macro_keepout 6.0               ;# buffers stand at least this far outside an SRAM, um
@@ -194,6 +197,15 @@ proc clock_test_enable_net {gate_pin x y} {
 }
 
 # Nets take a suffix: Verilator rejects an instance and a wire of the same name in the written netlist.
+# The output pin of a tree cell: X of a buffer, Y of an inverter.
+proc clock_output {inst} {
+    set iterm [$inst findITerm X]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm Y]
+    }
+    return $iterm
+}
+
 proc clock_new_net {name} {
     set block [ord::get_db_block]
     set name ${name}_net
@@ -223,7 +235,7 @@ proc build_clock_tree {port} {
     global clock_leaf_registers clock_leaf_load clock_free_leaf_load clock_level_fanout clock_level_load clock_top_fanout
     global clock_trunk_segment clock_buffer clock_leaf_buffer clock_trunk_fanout
     global clock_macro_buffer clock_pin_cap clock_buffer_pin_cap clock_trunk_share
-    global clock_root_split
+    global clock_root_split clock_inverter
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set port_net [[$block findBTerm $port] getNet]
@@ -249,7 +261,7 @@ proc build_clock_tree {port} {
                 set inst [clock_new_buffer $clock_macro_buffer ${name}_buffer $x $y $port_net]
                 $iterm disconnect
                 $iterm connect $net
-                [$inst findITerm X] connect $net
+                [clock_output $inst] connect $net
                 lappend drivers [list {*}[$inst getLocation] $inst]
                 incr leaf_count
             }
@@ -265,7 +277,7 @@ proc build_clock_tree {port} {
                 set name ${port}_leaf_$leaf_count
                 set net [clock_new_net $name]
                 set inst [clock_new_buffer $clock_leaf_buffer ${name}_buffer $x $y $port_net]
-                [$inst findITerm X] connect $net
+                [clock_output $inst] connect $net
             } else {
                 # Gated: the first cluster keeps the gate itself, the others get copies of it.
                 set gate [$block findInst $class]
@@ -314,9 +326,18 @@ proc build_clock_tree {port} {
         set load [lindex $clock_level_load $level]
         set pin_cap [expr {$level == 0 ? $clock_pin_cap : $clock_buffer_pin_cap}]
         set parents {}
-        foreach cluster [clock_clusters $drivers $fanout $load $pin_cap] {
+        set clusters [clock_clusters $drivers $fanout $load $pin_cap]
+        # INVERTER PAIR
+        # Where the taps need a trunk level (more taps than the root's arms), the taps and the last trunk
+        # level are clkinv_16: at the trunk's loads of 0.2 to 0.6 pF an inverter stage takes about 0.25 ns less
+        # than a clkbuf_16 stage at ss, and every clock pin still sees the port's edge through two inversions.
+        set master $clock_buffer
+        if {$level == $local_levels - 1 && [llength $clusters] > $clock_top_fanout} {
+            set master $clock_inverter
+        }
+        foreach cluster $clusters {
             lassign [centre_of $cluster] x y
-            set inst [clock_new_buffer $clock_buffer ${port}_level${level}_$buffer_count $x $y $port_net]
+            set inst [clock_new_buffer $master ${port}_level${level}_$buffer_count $x $y $port_net]
             incr buffer_count
             foreach item $cluster {
                 lappend connections [list $level $inst [lindex $item 2]]
@@ -335,6 +356,7 @@ proc build_clock_tree {port} {
     while {$clock_top_fanout * pow($clock_trunk_fanout, $trunk_levels) < [llength $drivers]} {
         incr trunk_levels
     }
+    set inverted [expr {$trunk_levels > 0}]
     set pending [list [list $root $drivers $trunk_levels]]
     while {[llength $pending]} {
         set pending [lassign $pending entry]
@@ -361,7 +383,8 @@ proc build_clock_tree {port} {
                 set x [expr {int($px + ([clock_median [lmap tap $group {lindex $tap 0}]] - $px) * $clock_trunk_share)}]
                 set y [expr {int($py + ([clock_median [lmap tap $group {lindex $tap 1}]] - $py) * $clock_trunk_share)}]
             }
-            set inst [clock_new_buffer $clock_buffer ${port}_trunk[expr {$remaining - 1}]_$buffer_count $x $y $port_net]
+            set master [expr {$inverted && $remaining == 1 ? $clock_inverter : $clock_buffer}]
+            set inst [clock_new_buffer $master ${port}_trunk[expr {$remaining - 1}]_$buffer_count $x $y $port_net]
             incr buffer_count
             # Split root: the port drives a root buffer for each arm, so no root net carries all the arms.
             set driver $parent
@@ -392,13 +415,13 @@ proc build_clock_tree {port} {
     }
     set repeater_count 0
     set net_of($root) [clock_new_net ${port}_root]
-    [$root findITerm X] connect $net_of($root)
+    [clock_output $root] connect $net_of($root)
     # Parents are wired from the top down, so that each parent's output net exists before its children.
     foreach connection [lsort -integer -decreasing -index 0 $connections] {
         lassign $connection level parent child
         if {![info exists net_of($parent)]} {
             set net_of($parent) [clock_new_net [$parent getName]]
-            [$parent findITerm X] connect $net_of($parent)
+            [clock_output $parent] connect $net_of($parent)
         }
         lassign [$parent getLocation] px py
         lassign [$child getLocation] cx cy
@@ -418,7 +441,7 @@ proc build_clock_tree {port} {
             set name ${port}_repeater_${level}_$repeater_count
             set inst [clock_new_buffer $clock_buffer $name [expr {int($x)}] [expr {int($y)}] $previous]
             set previous [clock_new_net $name]
-            [$inst findITerm X] connect $previous
+            [clock_output $inst] connect $previous
             incr repeater_count
         }
         set input [expr {[$child findITerm CLK] ne "NULL" ? [$child findITerm CLK] : [$child findITerm A]}]
@@ -459,7 +482,22 @@ proc clock_tree_report {} {
 # buffers whose whole subtree is earlier than the latest pin by more than the skew target for the next
 # smaller clock buffer, as far as the smaller cell still drives its load. The timer must hold
 # propagated clocks and parasitics; it is updated after each round.
-set clock_buffer_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_buffer_steps {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+}
+
+# The next smaller cell of the same kind, buffer or inverter, or "" for the smallest.
+proc clock_smaller {master} {
+    global clock_buffer_steps
+    foreach steps $clock_buffer_steps {
+        set step [lsearch -exact $steps $master]
+        if {$step >= 0 && $step < [llength $steps] - 1} {
+            return [lindex $steps [expr {$step + 1}]]
+        }
+    }
+    return ""
+}
 
 proc clock_tree_nodes {port} {
     # Returns a dictionary: buffer instance name -> list of child buffer names and clock pin names.
@@ -478,14 +516,14 @@ proc clock_tree_nodes {port} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set name [$inst getName]
-            if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+            if {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_} $master]} {
                 if {$parent eq ""} {
                     lappend roots $name
                 } else {
                     dict lappend tree $parent $name
                 }
                 dict set tree $name {}
-                lappend pending [[$inst findITerm X] getNet]
+                lappend pending [[clock_output $inst] getNet]
             } elseif {$parent ne ""} {
                 dict lappend tree $parent "$name/[[$iterm getMTerm] getName]"
             }
@@ -495,7 +533,6 @@ proc clock_tree_nodes {port} {
 }
 
 proc clock_balance {port target_skew rounds} {
-    global clock_buffer_steps
     lassign [clock_tree_nodes $port] roots tree
     set swaps {}
     set kept [dict create]
@@ -575,9 +612,9 @@ proc clock_balance {port target_skew rounds} {
             if {$buffers_below > 0 && $latest($node) < $top - $target_skew && ![dict exists $kept $node]} {
                 set inst [[ord::get_db_block] findInst $node]
                 set master [[$inst getMaster] getName]
-                set step [lsearch $clock_buffer_steps $master]
-                if {$step >= 0 && $step < [llength $clock_buffer_steps] - 1} {
-                    replace_cell [get_cells $node] [lindex $clock_buffer_steps [expr {$step + 1}]]
+                set smaller [clock_smaller $master]
+                if {$smaller ne ""} {
+                    replace_cell [get_cells $node] $smaller
                     lappend swaps [list $node $master]
                     incr swapped
                     continue
@@ -618,7 +655,7 @@ proc clock_stage_report {port} {
         set inst [$block findInst $node]
         set gate [clock_is_gate $inst]
         set input [expr {$gate ? "CLK" : "A"}]
-        set output [expr {$gate ? "GCLK" : "X"}]
+        set output [expr {$gate ? "GCLK" : [[[clock_output $inst] getMTerm] getName]}]
         if {[string match *_root_buffer* $node]} {
             set kind root
         } elseif {[regexp {_(trunk\d+|level\d+|repeater_\d+)_\d+$} $node -> kind]} {
@@ -627,8 +664,17 @@ proc clock_stage_report {port} {
         } else {
             set kind leaf
         }
-        set delay [expr {[get_property [get_pins $node/$output] arrival_max_rise] - [get_property [get_pins $node/$input] arrival_max_rise]}]
-        set slew [get_property [get_pins $node/$output] slew_max_rise]
+        # An inverter's output rises on its input's falling edge, and falls on its rising edge.
+        set in_pin [get_pins $node/$input]
+        set out_pin [get_pins $node/$output]
+        if {$output eq "Y"} {
+            set delay [expr {max([get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_fall],
+                [get_property $out_pin arrival_max_fall] - [get_property $in_pin arrival_max_rise])}]
+            set slew [get_property $out_pin slew_max]
+        } else {
+            set delay [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+            set slew [get_property $out_pin slew_max_rise]
+        }
         lappend stats($kind) [list $delay $slew]
     }
     foreach kind [lsort [array names stats]] {
