@@ -15,6 +15,7 @@ set clock_trunk_segment 5000.0            ;# longest trunk wire that one buffer 
 set clock_root_split 1                    ;# one root buffer at the pin for each first-level trunk buffer
 set clock_balance_skew 0.2                ;# balance subtrees to this much below the latest clock pin, ns
 set clock_balance_rounds 12
+set clock_balance_slew 0.6                ;# no smaller cell where its output slew passes this, ns (the limit is 0.75)
 set clock_wire_cap 0.000185               ;# pF per um, as set_wire_rc -clock in flow/open.tcl
 set clock_pin_cap 0.002                   ;# a register clock pin or clock gate input, pF
 set clock_buffer_pin_cap 0.007            ;# clkbuf_16 input, pF
@@ -533,6 +534,7 @@ proc clock_tree_nodes {port} {
 }
 
 proc clock_balance {port target_skew rounds} {
+    global clock_balance_slew
     lassign [clock_tree_nodes $port] roots tree
     set swaps {}
     set kept [dict create]
@@ -575,11 +577,13 @@ proc clock_balance {port target_skew rounds} {
             set top [expr {max($top, $value)}]
         }
         # Undo overshoot: a buffer whose smaller cell made its subtree later than the latest pin before the
-        # swap gets its cell back and keeps it; the buffers below it are balanced instead.
+        # swap, or its output slower than clock_balance_slew, gets its cell back and keeps it; the buffers
+        # below it are balanced instead.
         set restored 0
         foreach swap $swaps {
             lassign $swap node master
-            if {$latest($node) > $bound} {
+            set slew [get_property [get_pins $node/[[[clock_output [[ord::get_db_block] findInst $node]] getMTerm] getName]] slew_max]
+            if {$latest($node) > $bound || $slew > $clock_balance_slew} {
                 replace_cell [get_cells $node] $master
                 dict set kept $node 1
                 incr restored
