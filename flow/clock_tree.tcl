@@ -538,6 +538,7 @@ proc clock_balance {port target_skew rounds} {
     lassign [clock_tree_nodes $port] roots tree
     set swaps {}
     set kept [dict create]
+    set restore_rounds 0
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         # Latest arrival below each node, leaves first.
         array unset latest
@@ -593,6 +594,11 @@ proc clock_balance {port target_skew rounds} {
         if {$restored > 0} {
             puts [format "clock_balance: %s round %d, latest %.3f ns, %d buffers restored" $port $round $top $restored]
             estimate_parasitics -placement
+            # A round that only takes swaps back leaves the rounds of swaps their number, up to as many
+            # rounds again.
+            if {[incr restore_rounds] <= $rounds} {
+                incr round -1
+            }
             continue
         }
         if {$round > $rounds} {
@@ -612,11 +618,18 @@ proc clock_balance {port target_skew rounds} {
                     incr buffers_below
                 }
             }
-            # Leaf drivers keep their size: the clock-pin slew limit binds them.
+            # Leaf drivers keep their size: the clock-pin slew limit binds them. A cell of half the drive
+            # gives about 1.7 times the output slew at the trunk's loads, so a buffer whose slew would pass
+            # clock_balance_slew keeps its cell, and the buffers below it are balanced instead.
             if {$buffers_below > 0 && $latest($node) < $top - $target_skew && ![dict exists $kept $node]} {
                 set inst [[ord::get_db_block] findInst $node]
                 set master [[$inst getMaster] getName]
                 set smaller [clock_smaller $master]
+                set slew [get_property [get_pins $node/[[[clock_output $inst] getMTerm] getName]] slew_max]
+                if {$smaller ne "" && 1.8 * $slew > $clock_balance_slew} {
+                    dict set kept $node 1
+                    set smaller ""
+                }
                 if {$smaller ne ""} {
                     replace_cell [get_cells $node] $smaller
                     lappend swaps [list $node $master]
