@@ -8,8 +8,15 @@ if {[info exists ::env(MUD_RUN_DIR)]} {
 }
 file mkdir $report_dir
 set step $::env(ROUTE_STEP)
-
-read_db $build_dir/[expr {$step eq "global" ? "4_cts.odb" : "5_1_grt.odb"}]
+# The route stage runs in three sessions: the global route, the trunk nets alone, and the full detailed route.
+# The detailed router reads the design once in a session and keeps it: a second detailed_route in the trunk's
+# session still saw every other net as special, stopped on their guides (DRT-0218, run 100), and found pin
+# access for the trunk's pins only.
+set inputs {global 4_cts.odb trunk 5_1_grt.odb detailed 5_2_trunk.odb}
+if {![dict exists $inputs $step]} {
+    error "route: ROUTE_STEP must be global, trunk or detailed, not $step"
+}
+read_db $build_dir/[dict get $inputs $step]
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_flow_sdc
@@ -128,13 +135,15 @@ if {$step eq "global"} {
     set ::env(QT_QPA_PLATFORM) offscreen
     save_image -width 1200 $report_dir/grt.png
     stage_done grt
-} else {
+} elseif {$step eq "trunk"} {
     # TRUNK FIRST
     # Passes stop at 16: on run 81's database the trunk-only route was clean after eight passes (run 93).
     source [file join $root flow clock_trunk.tcl]
     lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
     route_trunk_first $block $trunk_nets 16 $report_dir/trunk_drc.rpt
+    write_db $build_dir/5_2_trunk.odb
     stage_done trunk_route
+} else {
 
     # DETAILED ROUTE
     set route_args [list -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -50,9 +50,12 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sum
 	@grep -E '^(STAGE|\[INFO GRT-0096\]|detoured nets|nets across)' $(LOG_DIR)/grt.log
 	@cat $(FLOW_BUILD)/reports/grt_summary.txt
 
+# Two sessions: the trunk nets alone, then every net (flow/route.tcl, TRUNK FIRST).
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
+	ROUTE_STEP=trunk $(OPENROAD) flow/route.tcl > $(LOG_DIR)/route_trunk.log 2>&1 || { tail -20 $(LOG_DIR)/route_trunk.log; false; }
+	@grep -E '^(STAGE|trunk_first:)' $(LOG_DIR)/route_trunk.log
 	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || { tail -20 $(LOG_DIR)/route.log; false; }
-	@grep -E '^(STAGE|trunk_first:|\[INFO DRT-0199\])' $(LOG_DIR)/route.log
+	@grep -E '^(STAGE|\[INFO DRT-0199\])' $(LOG_DIR)/route.log
 	@cat $(FLOW_BUILD)/reports/route_summary.txt
 
 $(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
