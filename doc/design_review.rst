@@ -137,8 +137,12 @@ the fix, and its state in the current tree.
        tree as a risk to watch. The stock tree measured 4.058 to 5.011 ns
        and 0.953 ns of skew at ss on run 76's routed database.
      - risk
-     - The tree is built by script with the gating at the leaves and six
-       stages to every clock pin, and clk enters on the notch's south edge.
-     - Missed: 2.941 to 3.822 ns and 0.881 ns of skew at ss on the clean
-       rebuild's route stage (run 88). Run 81's 2.027 to 2.443 ns left out
-       the tree's wire and are withdrawn. Open.
+     - The tree is built by script with the gating at the leaves and
+       five cells from the port to every clock pin, an inverter pair where the
+       trunk's loads are heaviest, and clk entering on the notch's south
+       edge.
+     - Missed by the earlier tree: 2.941 to 3.822 ns and 0.881 ns of skew
+       at ss on the clean rebuild's route stage (run 88). Run 81's 2.027 to
+       2.443 ns left out the tree's wire and are withdrawn. The current
+       tree reads 2.699 to 3.127 ns and 0.428 ns on the tree stage's
+       estimate (run 97 at 8785001), not yet routed. Open.

@@ -200,47 +200,61 @@ walking each clock port's net: registers, the clock gates and the registers
 behind them, and the SRAM clock pins. Every clock pin is then five cells from
 the port::
 
-    port - root buffers - trunk - region taps - branch buffers - leaf drivers - clock pins
+    port - root buffers - trunk inverters - region tap inverters - branch buffers - leaf drivers - clock pins
 
 * Leaf drivers. Ungated registers are grouped into clusters of at most 16
   under a clkbuf_4. Gated registers are grouped per clock gate, and each
   cluster gets a copy of its unit's gate (sdlclkp_4, same enable and test
   enable), so the gating is at the leaf and a gated register passes as many
   stages as an ungated one. Each SRAM clock pin gets a clkbuf_2 beside it.
-  A leaf's estimated load stays under 0.045 pF, where sdlclkp_4 and
-  clkbuf_4 reach 0.15 ns of slew at tt.
-* Branch buffers and region taps (clkbuf_16) group the leaf drivers, and then
+  A leaf's estimated load stays under 0.040 pF. sdlclkp_4 and clkbuf_4
+  reach 0.15 ns of slew at tt at about 0.047 pF, and the estimate runs below
+  the timer's on sparse leaves.
+* Branch buffers (clkbuf_16) and region taps group the leaf drivers, and then
   the branch buffers, under at most 16 and 12 loads and estimated loads of
   0.22 and 0.3 pF.
-* Trunk (clkbuf_16). The taps are split into at most ten groups of five.
+* Trunk. The taps are split into at most ten groups of five.
   Each group gets a trunk buffer at the median of the pin and its taps,
   where a shortest rectilinear route from the pin to the taps branches, and
-  a root buffer of its own at the pin, which drives that one arm. The port
-  drives the root buffers over a few micrometres.
+  a root buffer (clkbuf_16) of its own at the pin, which drives that one
+  arm. The port drives the root buffers over a few micrometres.
+* Inverter pair. Where the taps need a trunk level (clk), the trunk cells
+  and the region taps are clkinv_16, so every clock pin sees the port's
+  edge through two inversions. At the trunk's loads of 0.2 to 0.6 pF a
+  clkinv_16 stage takes about 0.25 ns less than a clkbuf_16 stage at ss
+  (0.49 against 0.74 ns at 0.4 pF and 0.4 ns of input slew, ss Liberty). Its
+  input is five times heavier (0.038 pF), which the root and trunk arms
+  carry. ring_clk has no trunk level and keeps buffers only.
 * Balance. The stage counts are equal but the loads are not. With propagated
   clocks on the legalized tree, each round finds, for every buffer above the
   leaves, the latest clock pin below it, and gives the highest buffers whose
   whole subtree arrives more than 0.2 ns before the latest pin the next
-  smaller clkbuf. A branch buffer that drives clock gate copies only counts
-  as above the leaves. A swap that makes its subtree later than the latest
-  pin before it is undone, and the buffers below are balanced instead. Leaf
-  drivers keep their size, since the slew limit binds them.
+  smaller cell of its kind (clkbuf or clkinv, 16 down to 2). A branch buffer
+  that drives clock gate copies only counts as above the leaves. A buffer
+  whose output slew would pass 0.6 ns at ss with half its drive (1.8 times
+  its slew now) keeps its cell, and a swap that makes its subtree later than
+  the latest pin before it, or its output slew over 0.6 ns, is undone; the
+  buffers below are balanced instead. Rounds that only undo swaps do not
+  count against the twelve rounds of swaps. Leaf drivers keep their size,
+  since the slew limit binds them. The constraints bound every pin's slew at
+  0.75 ns, and no later repair resizes a clock net's driver.
 
 The earlier tree (runs 79 to 95) had a single root buffer driving five trunk
 buffers, each driving three more, and a repeater where a trunk wire passed
 1,500 um. With its wire counted, each cell took about 0.22 ns plus 1.76 ns
 per pF of its own load at ss, so the root's star net and the extra trunk
-level cost most (record 016). On run 88's placement, the tree stage's
-estimate gave:
+level cost most (record 016). The tree stage's estimates at ss:
 
-==========================  ==================  =========  ==================
-tree                        clk (ns)            skew (ns)  ring_clk (ns)
-==========================  ==================  =========  ==================
-earlier, run 95             3.001 to 3.853      0.851      1.591 to 1.970
-current, trial t8           2.973 to 3.363      0.390      1.691 to 2.043
-==========================  ==================  =========  ==================
+==============================  ===============  ==================  =========  ==================
+tree                            placement        clk (ns)            skew (ns)  ring_clk (ns)
+==============================  ===============  ==================  =========  ==================
+earlier, run 95                 run 88           3.001 to 3.853      0.851      1.591 to 1.970
+one trunk level, clkbuf_16      run 88 (t8)      2.973 to 3.363      0.390      1.691 to 2.043
+one trunk level, clkbuf_16      run 97           3.095 to 3.566      0.472      1.658 to 1.955
+inverter pair, run 97 (8785001) run 97           2.699 to 3.127      0.428      1.697 to 1.985
+==============================  ===============  ==================  =========  ==================
 
-The routed tree has not been measured yet.
+The routed tree of the current structure has not been measured yet.
 
 Loads are estimated from placement at a clock wire capacitance calibrated to
 routing: 0.185 fF/um, the median of the tree's routed nets at ss in run 88
@@ -250,12 +264,33 @@ and put the latest clock pin of run 88's placement 0.35 ns early.
 Delay budget at ss
 ~~~~~~~~~~~~~~~~~~
 
-The budget below is that of the earlier tree, which its routed figures
-overran (record 016). The current tree's budget follows from its routed loads,
-which are open. Each stage's delay is read from the ss Liberty (with the
-constraints' 5% late derate) at the mean load of its level in the trial of
-that structure on run 78's placement and at the output slew of the stage before. Wire resistance is
-left out: 1 mm of met3 adds about 0.02 ns.
+Each stage's delay is read from the ss Liberty, with the constraints' 5% late
+derate, for the full-size cell of its level at the mean load of that level
+in run 97's tree stage at 8785001 (placement estimate) and at the output slew
+of the stage before. The port's driver (the constraints' buf_4) gives about
+0.19 ns and 0.34 ns of slew. Wire resistance is left out: 1 mm of met3 adds
+about 0.02 ns.
+
+============  ============  =========  ============  ===========  ==========  ==============
+stage         cell          load (pF)  delay (ns)    output slew  sum (ns)    measured mean
+============  ============  =========  ============  ===========  ==========  ==============
+port          buf_4                    0.19                       0.19
+root          clkbuf_16     0.23       0.60          0.36         0.79        0.66
+trunk         clkinv_16     0.35       0.48          0.38         1.27        0.52
+region tap    clkinv_16     0.13       0.30          0.18         1.56        0.46
+branch        clkbuf_16     0.10       0.39          0.18         1.95        0.57
+leaf (gate)   sdlclkp_4     0.026      0.44          0.16         2.39        0.49
+============  ============  =========  ============  ===========  ==========  ==============
+
+The measured means are the tree stage's (clock_stage_report), with the cells
+that the balance made smaller. They run above the budget because the balance
+slows the early subtrees on purpose (a clkinv_4 tap instead of a clkinv_16),
+and on the latest path because of the loads above the mean: there the root
+arm carries 0.33 pF and the trunk's star 0.40 pF. The latest clock pin is at
+3.127 ns, 0.37 ns under the target.
+
+The budget of the earlier tree, for comparison (trial on run 78's
+placement, same method):
 
 ============  ============  =========  ============  ===========  ==========
 stage         cell          load (pF)  delay (ns)    output slew  sum (ns)
@@ -267,12 +302,6 @@ region tap    clkbuf_16     0.17       0.49          0.28         2.28
 branch        clkbuf_16     0.12       0.45          0.21         2.73
 leaf (gate)   sdlclkp_4     0.032      0.47          0.19         3.20
 ============  ============  =========  ============  ===========  ==========
-
-The port's own driver (the constraints' buf_4) adds about 0.1 ns. A clkbuf_4
-leaf at its mean load of 0.029 pF takes 0.44 ns and a clkbuf_2 at an SRAM
-clock pin 0.32 ns, which balancing makes up above them. The first two stages
-cost most: the root and the first trunk level drive 0.27 to 0.30 pF each, and
-their slow output slews slow the stages after them.
 
 Measured on the tree stage's database (run 79, placement estimate, ss), the
 mean stage delays were 0.55 ns (root), 0.69 and 0.57 ns (trunk), 0.53 ns
@@ -295,7 +324,8 @@ matches the early arrivals and misses the late ones by 0.35 ns. The figures
 of run 81 (2.027 to 2.443 ns) left out the tree's wire, because its nets were
 named like their drivers and the timer read no parasitics for them (runs,
 "Clock parasitics"). The current tree drops the root's star net and one trunk
-level for that reason.
+level for that reason, and puts an inverter pair where the trunk's loads are
+heaviest (runs, "An inverter pair in the trunk").
 
 Rule 1 below applies to the nets between the root and the leaf drivers.
 

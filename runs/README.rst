@@ -982,15 +982,15 @@ flow unless a later row carries it.
      - 5
      - 016-clock-parasitics.rst
    * - 97
-     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss)
-     - -0.15 (tree stage)
-     - -0.79
+     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss); its first global route (46 min) went to run 100. The tree stage ran again at 8785001 (inverter pair, slew-bounded balance): clk 2.699 to 3.127 ns, skew 0.428 ns, ring_clk 1.697 to 1.985 ns, 12 clock pins over 0.15 ns at tt (estimate)
+     - -0.25 (tree stage at 8785001; -0.15 at 4de172b)
+     - -0.52
+     - +0.05
      -
      -
      -
-     -
-     - 91
-     - 017-rebuild-trunk-first.rst
+     - 91 to the first tree stage; tree stage again 24
+     - 017-rebuild-trunk-first.rst, 018-inverter-pair-and-trunk-session.rst
    * - 98
      - ECO stage of run 88's rebuild (19317d4), stopped in pass 12 after 2.6 hours: repair to -1.933 ns (one endpoint), 1,978 changed and 796 detoured nets routed again, 843 violations after 11 passes
      - -1.933 (repair estimate)
@@ -1001,3 +1001,23 @@ flow unless a later row carries it.
      -
      - 157
      - 014-clean-rebuild.rst
+   * - 99
+     - tree stage trials on run 97's placement, stopped after the balance: buf_16 above the leaves (screen), clkinv_16 trunk cells and region taps (2.757 to 3.160 ns, skew 0.403 ns), the same with leaf loads under 0.040 pF (2.688 to 3.136 ns, skew 0.448 ns; estimate, ss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17 each
+     - 018-inverter-pair-and-trunk-session.rst
+   * - 100
+     - trunk-first route of run 97's first global route (clkbuf_16 tree), in a scratch folder at 8 threads: trunk route 279 nets, 276 fixed, 11 met3 markers; the full route in the same session stopped on guides (DRT-0218); run again in a session of its own
+     -
+     -
+     -
+     -
+     -
+     -
+     - trunk route 15
+     - 018-inverter-pair-and-trunk-session.rst
