@@ -56,6 +56,141 @@ proc clock_network {block ports} {
     return [list $clock_nets $trunk_nets]
 }
 
+# WIRE SHAPES
+# Every routed shape of a net as {layer x0 y0 x1 y1 ?via?}, with vias split into their layers. The wire
+# is decoded by hand because the path iterator of this OpenROAD build crashes on routed nets. Patches
+# (RECT) are left out, since their offsets are not readable from Tcl. They sit at the net's own vias.
+proc via_shapes {via x y} {
+    set shapes {}
+    foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
+    }
+    return $shapes
+}
+
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set ndr [$net getNonDefaultRule]
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer {}
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set layer [$decoder getLayer]
+                set previous {}
+            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                if {$opcode == $odb::dbWireDecoder_POINT} {
+                    lassign [$decoder getPoint] x y
+                } else {
+                    lassign [$decoder getPoint_ext] x y
+                }
+                if {$previous ne {} && $previous ne [list $x $y]} {
+                    set width [$layer getWidth]
+                    if {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
+                        set width [[$ndr getLayerRule $layer] getWidth]
+                    }
+                    set half [expr {$width / 2}]
+                    lassign $previous px py
+                    lappend shapes [list [$layer getName] [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
+                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
+                }
+                set previous [list $x $y]
+            } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                lassign $previous x y
+                lappend shapes {*}[via_shapes $via $x $y]
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+    }
+    return $shapes
+}
+
+# TRUNK HALOS
+# The detailed router keeps only a layer's own spacing from a FIXED wire, whatever the wire's rule: in run 97,
+# 375 shapes of other nets stood 0.37 to 0.55 um from the fixed trunk's met3 and met4 shapes. Once the trunk
+# is fixed, obstructions cover its met3 and met4 shapes, wider on each side by the rule's spacing less the
+# layer's own, so that every later route keeps off. The finish stage removes them before the views.
+proc wire_is_fixed {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+            return [expr {[$decoder getWireType] eq "FIXED"}]
+        }
+    }
+    return 0
+}
+
+proc trunk_halo_boxes {block trunk_nets} {
+    set tech [$block getTech]
+    set boxes {}
+    foreach net $trunk_nets {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || ![wire_is_fixed $net]} {
+            continue
+        }
+        foreach shape [wire_shapes $net] {
+            lassign $shape name x0 y0 x1 y1
+            set layer [$tech findLayer $name]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            # The rule lists every layer, and widens the spacing on met3 and met4 only.
+            if {$extra <= 0} {
+                continue
+            }
+            lappend boxes [list $name [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+        }
+    }
+    return [lsort -unique $boxes]
+}
+
+proc add_trunk_halos {block trunk_nets} {
+    set tech [$block getTech]
+    set count 0
+    foreach box [trunk_halo_boxes $block $trunk_nets] {
+        lassign $box name x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+        incr count
+    }
+    puts "trunk_halos: $count obstructions over the fixed trunk's met3 and met4 shapes"
+    return $count
+}
+
+proc remove_trunk_halos {block trunk_nets} {
+    set wanted {}
+    foreach box [trunk_halo_boxes $block $trunk_nets] {
+        dict set wanted $box 1
+    }
+    set count 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $wanted $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr count
+        }
+    }
+    puts "trunk_halos: $count of [dict size $wanted] removed"
+    if {$count != [dict size $wanted]} {
+        error "trunk_halos: [expr {[dict size $wanted] - $count}] halos not found"
+    }
+    return $count
+}
+
 # WIRE TYPE
 # Writes a net's wire again with every path of the given type. The detailed router neither routes nor
 # rewrites a net whose wire starts with a FIXED path, and keeps its shapes as blockages.
@@ -238,5 +373,6 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
     }
     puts [format "trunk_first: %d trunk nets, %d fixed, %d left to the full route (%s), %d without a wire" \
         [llength $trunk_nets] $fixed [llength $left] [join $left { }] $unrouted]
+    add_trunk_halos $block $trunk_nets
     return $fixed
 }

@@ -12,6 +12,12 @@ set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]
 
+# TRUNK HALOS
+# The obstructions that kept the routes off the fixed trunk (flow/clock_trunk.tcl) go before the views.
+source [file join $root flow clock_trunk.tcl]
+lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
+remove_trunk_halos $block $trunk_nets
+
 # FILL
 remove_fillers
 filler_placement $fill_masters

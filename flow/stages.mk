@@ -20,7 +20,7 @@ INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/cha
     flow/clock_split.tcl flow/routed_faults.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_reroute := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/reroute.tcl flow/changed_nets.tcl \
     flow/routed_faults.tcl flow/clock_orphans.tcl flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl sdc/mud.sdc
+INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/clock_trunk.tcl sdc/mud.sdc
 
 .PHONY: cts grt route eco patch reroute finish
 

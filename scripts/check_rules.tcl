@@ -50,61 +50,9 @@ proc signal_pin_count {master} {
     return $count
 }
 
-# Every routed shape of a net as {layer x0 y0 x1 y1 ?via?}, with vias split into their layers. The wire
-# is decoded by hand because the path iterator of this OpenROAD build crashes on routed nets. Patches
-# (RECT) are left out, since their offsets are not readable from Tcl. They sit at the net's own vias.
-proc via_shapes {via x y} {
-    set shapes {}
-    foreach box [$via getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
-    }
-    return $shapes
-}
-
-set decoder [odb::dbWireDecoder]
-proc net_shapes {net} {
-    global decoder
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set ndr [$net getNonDefaultRule]
-    set shapes {}
-    $decoder begin $wire
-    set layer {}
-    set previous {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $opcode \
-            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-                set layer [$decoder getLayer]
-                set previous {}
-            } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-                if {$opcode == $odb::dbWireDecoder_POINT} {
-                    lassign [$decoder getPoint] x y
-                } else {
-                    lassign [$decoder getPoint_ext] x y
-                }
-                if {$previous ne {} && $previous ne [list $x $y]} {
-                    set width [$layer getWidth]
-                    if {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
-                        set width [[$ndr getLayerRule $layer] getWidth]
-                    }
-                    set half [expr {$width / 2}]
-                    lassign $previous px py
-                    lappend shapes [list [$layer getName] [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
-                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
-                }
-                set previous [list $x $y]
-            } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-                set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-                lassign $previous x y
-                lappend shapes {*}[via_shapes $via $x $y]
-                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
-            }
-    }
-    return $shapes
-}
+# Routed shapes of a net (wire_shapes and via_shapes) come from flow/clock_trunk.tcl, which the route stage
+# uses for the trunk's spacing.
+source [file join $root flow clock_trunk.tcl]
 
 proc special_shapes {net} {
     set shapes {}
@@ -187,7 +135,6 @@ foreach port $clock_ports {
         exit 1
     }
 }
-source [file join $root flow clock_trunk.tcl]
 lassign [clock_network $block $clock_ports] clock_nets trunk_nets
 
 # Wires on met1 and met2, and the vias below via3, serve pin access only: each such shape must lie within
@@ -231,7 +178,7 @@ foreach net $trunk_nets {
         lappend pins [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
             [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
     }
-    foreach shape [net_shapes $net] {
+    foreach shape [wire_shapes $net] {
         lassign $shape layer x0 y0 x1 y1 kind
         set box [list $x0 $y0 $x1 $y1]
         if {$layer in $trunk_layers || $layer eq "via3"} {
@@ -358,7 +305,7 @@ foreach net [$block getNets] {
         set shapes [special_shapes $net]
         set what strap
     } else {
-        set shapes [net_shapes $net]
+        set shapes [wire_shapes $net]
         set what wire
     }
     foreach shape $shapes {
