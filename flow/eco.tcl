@@ -110,24 +110,10 @@ set still_across [route_nets_again $block $across $report_dir/eco_across_congest
 # Any left are taken up by the patch stage, which routes them again from the router's report.
 eco_note "[llength $across] nets with guides across an SRAM routed again, [llength $still_across] still across: $still_across"
 incr touched [llength $across]
+# The detailed route runs in a session of its own (flow/eco_route.tcl), which the stage repeats when the
+# router finds a pin without access.
+set handle [open $report_dir/eco_touched.txt w]
+puts $handle $touched
+close $handle
+write_db $build_dir/5_eco_repaired.odb
 stage_done repair
-
-# DETAILED ROUTE
-# Even a small change costs a full pass of the detailed router, so it runs only when a net changed.
-if {$touched > 0} {
-    # The detailed router scales with threads, the repair above hardly does.
-    # Passes stop at 24: the ECO stage after run 76 spent passes 12 to 61 (50 minutes) on eight shorts of
-    # three nets routed across SRAMs, which no pass can mend. What is left goes to the patch stage, which
-    # routes such nets again round the macros.
-    set_thread_count 12
-    set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1]
-    # The routing layers come from set_routing_layers above (the router's own layer options are withdrawn).
-    detailed_route {*}$route_args
-}
-# No antenna round follows the detailed route here. After the partial global routes above, the router knows
-# only the nets that they took up, and its antenna repair crashed in insertDiode on another net (run 53,
-# signal 11 in addDirtyNet). The margin of the repair before the route is wide instead.
-check_antennas -report_file $report_dir/eco_antennas.txt
-global_connect
-write_db $build_dir/5_eco.odb
-stage_done eco

@@ -14,7 +14,7 @@ INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(OPENROAD_SETUP) flow/route.tcl flow/route
     sdc/mud.sdc
 INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/clock_trunk.tcl flow/rule_padding.tcl \
     sdc/mud.sdc
-INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/changed_nets.tcl \
+INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/eco_route.tcl flow/changed_nets.tcl \
     flow/routed_faults.tcl flow/rule_padding.tcl sdc/mud.sdc
 INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/changed_nets.tcl \
     flow/clock_split.tcl flow/routed_faults.tcl flow/rule_padding.tcl sdc/mud.sdc
@@ -58,9 +58,20 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
 	@grep -E '^(STAGE|\[INFO DRT-0199\])' $(LOG_DIR)/route.log
 	@cat $(FLOW_BUILD)/reports/route_summary.txt
 
+# The repair, then the detailed route in a session of its own. A route session that stops on pins without
+# access (exit 3) names them, and the next one takes their nets up again, three sessions at most.
 $(BUILD_DIR)/5_eco.odb: $(STAMP_DIR)/eco.sum
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -20 $(LOG_DIR)/eco.log; false; }
 	@grep -E '^(STAGE|eco:)' $(LOG_DIR)/eco.log
+	@rm -f $(FLOW_BUILD)/reports/eco_no_access.txt
+	@for attempt in 1 2 3; do \
+	    log=$(LOG_DIR)/eco_route_$$attempt.log; \
+	    echo "ECO_LOG=$$log $(OPENROAD) flow/eco_route.tcl"; \
+	    ECO_LOG=$$log $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(STAGE|eco:)' $$log; \
+	    [ $$status -eq 3 ] || { [ $$status -eq 0 ] || tail -20 $$log; exit $$status; }; \
+	done; \
+	echo "eco_route: pins without access after three sessions"; exit 1
 
 $(BUILD_DIR)/5_patch.odb: $(STAMP_DIR)/patch.sum
 	PATCH_ROUND=1 $(OPENROAD) flow/patch.tcl > $(LOG_DIR)/patch_1.log 2>&1 || { tail -20 $(LOG_DIR)/patch_1.log; false; }
