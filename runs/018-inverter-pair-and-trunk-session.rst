@@ -89,4 +89,77 @@ of their own, and so had not met this. The route stage now writes the trunk
 route to ``5_2_trunk.odb`` in a session of its own and routes every net in
 the next (e548868). Run again that way, the full route read 144,000 nets,
 found access for 469,835 pins and started its passes without a guide
-warning.
+warning. Its first pass ended at 84,713 violations (run 88: 80,417), and it
+was stopped there to give the rebuild's route stage the cores.
+
+Run 97's route stage at e548868
+-------------------------------
+
+The rebuild went on from the tree stage at 8785001: global route 29 minutes,
+0 nets across an SRAM; trunk route 8.4 minutes, 305 trunk nets, 304 fixed and
+one (``clk_level0_194_net``) left to the full route; full detailed route 53
+minutes at 12 threads, clean after 13 passes (86,227, 33,237, 24,793, 4,751,
+722 ... 1, 0 violations), 88 nets over the antenna ratio left to the ECO
+stage.
+
+The own checks on the route stage's database and SPEF:
+
+===========  ==================  =========  ==========  ======
+corner       clk (ns)            skew (ns)  tree slew   result
+===========  ==================  =========  ==========  ======
+ss           2.446 to 3.260      0.814      0.645       FAIL
+tt           1.372 to 1.799      0.426      0.406       PASS
+ff           0.917 to 1.200      0.283      0.290       PASS
+===========  ==================  =========  ==========  ======
+
+ring_clk reads 1.742 to 2.039 ns at ss (skew 0.297 ns). The latest clock pin
+meets 3.5 ns with 0.24 ns to spare, but the skew at ss is 0.21 ns over its
+limit::
+
+    FAIL   clk: skew 0.814 ns between gen_bank\[3\].u_factor_bank.u_macro/clk0 and u_engine.gen_lane\[0\].u_lane.delay_item\[3\]\[12\]_reg/CLK, limit 0.600
+
+Only 16 of 13,722 clock pins arrive more than 0.6 ns before the latest, all
+under one root arm in the east (factor bank 3 and the engine's bank read
+registers). Against the tree stage's estimate, the root and trunk cells
+arrive within 0.06 ns of their routed times, and the delay of a tree cell
+differs by 0.02 ns on average. The spread comes from the cells that the
+balance made small: a clkinv_4 tap or a clkbuf_4 branch is up to 0.16 ns off
+its estimate (standard deviation 0.035 to 0.041 ns, against 0.017 to 0.019 ns
+for the _16 cells), and those errors add along a path. On the earliest path
+the tap clkinv_4 and the branch clkbuf_8 each came 0.11 ns early; on the
+latest, a clkinv_4 tap and a clkbuf_4 branch each came 0.10 to 0.14 ns late.
+
+check_rules on the same database::
+
+    RULE 1 clock routing: FAIL, 378 departures (2857 clock nets, 305 above the leaf buffers, 12834 trunk wires on met3 and met4)
+        layer      3
+        spacing    375
+    RULE 2 padding: PASS, 0 departures
+    RULE 3 reserved tracks: PASS, 0 departures
+
+So the trunk-first route keeps the fixed trunk on met3 and met4 (the three
+layer departures are the one net left to the full route), and rule 3 holds.
+The 375 spacing departures are shapes of other nets at 0.37 to 0.55 um from
+the trunk's met3 and met4 shapes, 98 trunk nets among them: the router keeps
+a FIXED wire's own layer spacing from it, not its rule's. Obstructions over
+the fixed trunk's met3 and met4 shapes, 0.3 um wider on each side, now hold
+other nets off in every later route (23,876 of them on this tree), and the
+finish stage removes them (05fc1e5).
+
+Setup at ss after the route stage is -8.322 ns (TNS -418.20 ns), hold
++0.03 ns. The worst paths run through nets that the global route detoured:
+``net6182`` (buffer ``load_slew6183``) has pins 298 um apart and 8,728 um of
+guides, and 1.1 pF of routed wire gives its o21ai_0 load 5.36 ns. Of the
+route stage's 953 detoured nets, the 30 with the longest guides (6.5 to
+9.8 mm, against 0.16 to 0.66 mm between their pins) all lie within 150 um of
+the notch's inner corner (1,895, 1,265), where the upper and lower arms of
+the L meet.
+
+The ECO stage repaired setup to -1.170 ns on these parasitics by resizing
+(693 cells) and then stopped 2.5 minutes into its detailed route::
+
+    [ERROR DRT-1231] Pin u_ring_node.status\[16\]_reg/RESET_B does not have access point
+
+The stage now routes in a session of its own, and a session that stops on
+such pins names them for the next, which takes their nets up again
+(71d66fa).
