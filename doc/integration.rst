@@ -162,7 +162,7 @@ between the domains, each through a two-flop synchronizer, and the multi-bit
 settings and status that go with them are held stable while the handshake is
 in flight (the specification, Clocks, resets and modes).
 
-Both trees are built by a script of the flow. Every clock pin is six stages
+Both trees are built by a script of the flow. Every clock pin is five cells
 from the port, the clock gating sits at the leaves, and the SRAM clock pins
 are balanced with the registers. The chip balances its clock at the clk pin
 against the block's insertion delay below, and the ports are timed against the
@@ -171,18 +171,21 @@ mean of it (Port timing). The targets are an insertion delay of at most
 under 150 ps at tt.
 
 The insertion delays below run from the pin to the clock pins of registers
-and SRAMs, in func mode. They were measured on the clean rebuild's route
-stage (run 88) with its extracted parasitics at ss. The tree misses the
-targets there, and the figures of the final database are open.
+and SRAMs, in func mode. They were measured on run 97's route stage (flow at
+e548868) with its extracted parasitics. The skew misses its target at ss,
+and the figures of the final database are open.
 
 =============  ==================  =========  =======================  =========
 corner         clk insertion (ns)  skew (ns)  ring_clk insertion (ns)  skew (ns)
 =============  ==================  =========  =======================  =========
-ss_100C_1v60   2.941 to 3.822      0.881      1.606 to 2.037           0.431
+ss_100C_1v60   2.446 to 3.260      0.814      1.742 to 2.039           0.297
+tt_025C_1v80   1.372 to 1.799      0.426      0.970 to 1.124           0.154
+ff_n40C_1v95   0.917 to 1.200      0.283      0.641 to 0.742           0.101
 =============  ==================  =========  =======================  =========
 
-The figures that run 81 gave (2.027 to 2.443 ns at ss) left out the tree's
-wire and are withdrawn. The clk tree reaches 13,722 clock pins (16 of them on
+The earlier tree measured 2.941 to 3.822 ns and 0.881 ns at ss (run 88). The
+figures that run 81 gave (2.027 to 2.443 ns at ss) left out the tree's wire
+and are withdrawn. The clk tree reaches 13,722 clock pins (16 of them on
 the SRAMs) and the ring_clk tree 263.
 
 The stages after the detailed route add and resize cells, so the final
@@ -253,7 +256,7 @@ corners. Before the tree (as in placement) the reference is the ideal edge at
 the pin. When the chip times these ports it must therefore add the block's
 mean insertion delay to its own clock arrival at the clk or ring_clk pin. The
 mean arrival of the final database is open at every corner. Until it is
-measured, the ss range of run 88 (Clocks) is the best figure.
+measured, the ranges of run 97's route stage (Clocks) are the best figures.
 
 Function mode (sign-off configuration and constraints):
 
@@ -320,8 +323,8 @@ Both modes share these conditions:
 Run 77, on run 76's layout with the stock tree, met every budget, with setup
 +0.053 ns at ss and hold +0.016 ns at ff in func mode and shift mode met at
 every corner. Its worst hold path started at a port (scan_in[2]). The current
-flow stood at -3.50 ns of setup at ss after the clean rebuild's detailed
-route (run 88), before the ECO stage that repairs it. Port timing of the current layout is
+flow stood at -8.32 ns of setup at ss after run 97's detailed route, before
+the ECO stage that repairs it. Port timing of the current layout is
 open.
 
 Scan

@@ -9,51 +9,49 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 88, the clean rebuild after its detailed route (flow at 19317d4): cells (orange) and SRAMs (blue) in the L core. Its ECO stage was stopped (run 98).
+The picture shows run 97's route stage (flow at e548868): cells (orange) and SRAMs (blue) in the L core.
 
 **Status: not signed off.** No final database of the current flow exists,
 and the last full sign-off is still run 77, on run 76's GDS with the stock
 tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
-125,895 cells against 252,000). Four results of this revision decide what
-follows.
+125,895 cells against 252,000). The clean rebuild of the current flow (run
+97, records 017 and 018) has reached its ECO stage. Its results so far:
 
-- **The clock tree misses its targets once its wire is counted.** The clean
-  rebuild's route stage (run 88) reads clk at 2.941 to 3.822 ns of
-  insertion and 0.881 ns of skew at ss, against 3.5 and 0.6 ns. The figures
-  of run 81 that met both (2.027 to 2.443 ns) left out the tree's wire,
-  because the timer read no parasitics for 1,761 clock nets named like their
-  drivers (record 016). The tree stage's estimate now takes the routed clock
-  wire's 0.185 fF/um and reads the latest pin within 0.03 ns of run 88's
-  routed tree. A new trunk (one trunk level, a root buffer per arm at the
-  pin, lighter taps and branches, a balance that undoes late swaps) gives
-  2.973 to 3.363 ns and 0.390 ns on run 88's placement (run 96), but
-  3.095 to 3.566 ns and 0.472 ns on the next rebuild's placement (run 97):
-  0.066 ns over. Open.
-- **Rule 1 and rule 3 are fixed at their cause, but not yet on a routed
-  block.** The route stage routes the 208 trunk nets first and alone, from
-  met3 up, and fixes their wires before the full route. In trials on run
-  81's databases the trunk routed clean with no met1 or met2 wire, and nets
-  routed against it left it untouched (runs 93 and 94, record 015). Rule 3's
-  four departures lay on reserved tracks on an SRAM's side, which the
-  floorplan now obstructs.
-- **The ECO stage's router was the time sink.** In the rebuild at 19317d4
-  the detailed route was clean after 16 passes (run 88), but the ECO stage,
-  which took the 796 detoured nets up again, stood at 843 violations after
-  11 passes and 2.6 hours, with its later passes on one or two threads, and
-  was stopped (run 98, record 014). Run 85 had shown the same pattern. The
-  ECO stage now keeps the detoured nets' routes.
-- **A clean `make signoff` of the current flow has started** (run 97, record
-  017) from a fresh clone at 4de172b, with the new trunk pulled in at
-  ac3b869 before the tree stage. It has finished the tree stage (setup
-  -0.15 ns on the estimate) and stops with this session in the global
-  route, from which it resumes. The whole
-  run does not fit in 5 hours yet (record 014).
+- **Clock tree: insertion delay met, skew missed at ss.** The trunk cells
+  and region taps are now an inverter pair (clkinv_16), and the balance keeps
+  every output under 0.6 ns of slew. The tree stage's estimate reads clk at
+  2.699 to 3.127 ns with a skew of 0.428 ns. Routed and extracted (route
+  stage), clk reads 2.446 to 3.260 ns at ss, so the latest pin is 0.24 ns
+  under 3.5 ns, but the skew is 0.814 ns against 0.6 ns. tt (0.426 ns) and
+  ff (0.283 ns) pass. Only 16 pins arrive more than 0.6 ns early, all under
+  one east arm. The spread comes from the cells that the balance made small,
+  whose delays stray up to 0.16 ns from the estimate. Open.
+- **Rule 1: the trunk stays on met3 and met4, the spacing is the last
+  departure.** The route stage routes the 305 trunk nets first, in a session
+  of their own, and fixes them. On the route stage's database check_rules
+  finds 3 layer departures (the one trunk net that the trunk route left to
+  the full route) and 375 spacing departures, where other nets come within
+  0.37 to 0.55 um of the trunk. Rules 2 and 3 pass (no departure). Since
+  05fc1e5 obstructions over the fixed trunk keep the other nets at 0.6 um;
+  the route stage is running again with them.
+- **Setup: -8.32 ns after the detailed route, from detoured nets.** The
+  global route detours 953 nets, and the 30 longest detours (6.5 to 9.8 mm
+  of guides for pins 0.16 to 0.66 mm apart) all lie at the notch's inner
+  corner, where the logic column meets the notch. The ECO stage's repair
+  reaches -1.17 ns on those parasitics. The cause of the corner's congestion
+  is open.
+- **ECO stage: a pin without access.** The ECO stage stopped in its detailed
+  route on a pin without an access point (DRT-1231). It now routes in a
+  session of its own and takes the named pins' nets up again in the next.
+- **Time of `make signoff`:** tree stage 24 min, global route 29 min, route
+  stage 67 min (trunk 8, full route 53). The ECO, patch, reroute, finish,
+  sign-off and view stages of the current flow have not run, so the 5-hour
+  budget is not shown (record 014).
 
 Other items:
 
-- Setup -3.496 ns (TNS -401.75 ns) at ss after run 88's detailed route, and
-  -1.933 ns on the ECO stage's repair estimate (run 98); -0.22 ns after
-  placement and -0.15 ns after the tree stage in run 97.
+- Setup -0.25 ns (TNS -0.52 ns) after run 97's tree stage, -8.32 ns after its
+  route stage, -1.17 ns on its ECO stage's repair estimate.
 - Scan: check_scan passes on run 82's global placement (9 chains, 13,969
   flops). The check on a final database is open.
 - Hand-off views (`make views`): LEF abstract, Liberty models per corner,
@@ -63,8 +61,8 @@ Other items:
   ss model misses corr_ready's clock-to-output by 21.0 ps against 20 ps. Not
   run on the current flow.
 - CI runs the flow through global placement, beside the function checks:
-  17 to 28.7 minutes on this machine with flow runs beside it (28.7 minutes
-  at ac3b869).
+  17 to 28.7 minutes on this machine with flow runs beside it (19 minutes
+  at d9c21cc).
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
@@ -76,8 +74,9 @@ clock tree (the flow up to commit 2471065), runs 78 to 81 the tree by
 script (commits 6c0bb25 and 3836585), runs 82 to 88 and 98 are the clean
 rebuild at commits 4a99c8b to 19317d4 (records 014 and 016), runs 89 to 94
 are trials of the trunk-first route on run 81's databases (record 015), 95
-and 96 tree stage trials (record 016), and run 97 the clean rebuild of the
-current flow (record 017).
+and 96 tree stage trials (record 016), run 97 the clean rebuild of the
+current flow (records 017 and 018), 99 tree stage trials on its placement and
+100 a trunk-first route of its first global route (record 018).
 A figure of run 77 stands for the stock-tree layout only, and is open for
 the current flow until it reaches sign-off.
 
@@ -92,14 +91,14 @@ the current flow until it reaches sign-off.
 | utilization over the L core | 45% | 44.96% | runs 19, 35 |
 | synthesized cells | 252,000 (twice the planned 126,000) | 125,895 | run 19 |
 | die area, bounding box | 9,588,196 um² at most | 9,588,196 um² | frozen outline |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.881 / 2.941 to 3.822 ns on run 88's route stage (missed); new trunk on the tree stage's estimate: 0.472 / 3.095 to 3.566 ns (missed by 0.066 ns); run 81's 0.416 / 2.027 to 2.443 ns left out the tree's wire (withdrawn); final database open | runs 88, 97 (own check) |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97 (own check) |
 | clock-pin slew (tt) | 150 ps | 142.84 ps with the stock tree; open for the current tree (run 81's 147 ps left out the tree's wire) | run 77 |
 | global route overflow | 0 | 0, and no guide across an SRAM | runs 80, 84, 86 |
 | pin slew (ss) | 0.75 ns | 0 pins over (run 75: 2 pins, 0.7836 ns) | run 77 |
 | detailed route violations | 0 | 0 | run 76 |
 | antenna | 0 nets | 0 | run 77 |
 | static IR drop | 3% per rail | 0.085% on each rail | run 77 |
-| manufacturability rules | 0 departures | run 81 (route stage): rule 1 4,811, rule 3 4, rule 2 0 (missed); run 93 (trunk-first route, trunk only): rule 1 4, all from run 81's port nets without the rule, which the flow now gives them; run 76 (final): rule 1 3,053 | runs 76, 81, 93 (own check) |
+| manufacturability rules | 0 departures | run 97 (route stage at e548868): rule 1 378 (375 spacing, 3 layer), rule 2 0, rule 3 0 (missed); run 81 (route stage, before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
 | scan shift through all chains | pass | pass, 9 chains, 13,969 flops, on run 82's global placement and on run 76's final database (stock tree); final database of the current flow open | runs 76, 82 (own check) |
 | bench, coverage, mutants | pass | pass | run 77 |
 | sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
