@@ -163,3 +163,32 @@ The ECO stage repaired setup to -1.170 ns on these parasitics by resizing
 The stage now routes in a session of its own, and a session that stops on
 such pins names them for the next, which takes their nets up again
 (71d66fa).
+
+Where the global route overflows
+--------------------------------
+
+To see where the demand lies before the overflow rounds move it, run 97's
+tree stage database was routed globally with the stage's layer adjustments
+and no overflow rounds (a scratch session, ``-congestion_iterations 0``).
+The first route overflows 11,562 gcell edges, 13,458 tracks vertically and
+4,602 horizontally. 7,294 of the overflow lie in gcells of no capacity: guides
+over the SRAMs, which the overflow rounds and the stage's reroute of nets
+across an SRAM move off, and a few through the notch beside its west edge.
+The other 10,766 lie in two places of the logic column, which the layout
+picture shows between x = 800 and 2,200 um:
+
+==========================================  ================
+area (um)                                    overflow tracks
+==========================================  ================
+x 800 to 1,600, y 0 to 400 (south edge)      4,392
+x 1,200 to 2,000, y 800 to 1,600 (corner)    5,270
+elsewhere                                    1,104
+==========================================  ================
+
+The detours that cost the setup slack are where the corner's overflow was
+resolved. The trunk nets are not the cause: in 500 by 115 um at the corner
+they hold 3,200 um of met3 and 1,980 um of met4, about 8% of met3's tracks
+there even at double spacing. What the placement does there (the column
+packs at the global placement's density of 0.40, and the corner and the
+south edge hold most of its ports and crossings) is to be measured in the
+next run.
