@@ -128,6 +128,9 @@ its estimate (standard deviation 0.035 to 0.041 ns, against 0.017 to 0.019 ns
 for the _16 cells), and those errors add along a path. On the earliest path
 the tap clkinv_4 and the branch clkbuf_8 each came 0.11 ns early; on the
 latest, a clkinv_4 tap and a clkbuf_4 branch each came 0.10 to 0.14 ns late.
+A tree stage trial that allowed no swap below clkbuf_8 and clkinv_8 (run
+101) could not slow the early subtrees enough: 2.198 to 3.145 ns, a skew of
+0.946 ns on the estimate. It is not taken.
 
 check_rules on the same database::
 

@@ -1021,3 +1021,13 @@ flow unless a later row carries it.
      -
      - trunk route 15, full route 31 (stopped)
      - 018-inverter-pair-and-trunk-session.rst
+   * - 101
+     - tree stage trial on run 97's placement with no balance swap below clkbuf_8 and clkinv_8: clk 2.198 to 3.145 ns, skew 0.946 ns (estimate, ss); not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4
+     - 018-inverter-pair-and-trunk-session.rst
