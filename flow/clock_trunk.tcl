@@ -297,8 +297,10 @@ proc set_wire_type {net type} {
 # fixed. Every other net is made special for that route, which hides it from the router, and its guides are
 # set aside, since the router stops on the guides of a net that it does not route (DRT-0218). A trunk net
 # that the report still names keeps a routed wire, so that the full route can mend it.
+set trunk_sram_band 4.0                  ;# the trunk route keeps this far outside each SRAM, um
+
 proc route_trunk_first {block trunk_nets iterations drc_report} {
-    global signal_layers clock_layers
+    global signal_layers clock_layers trunk_sram_band
     set trunk {}
     foreach net $trunk_nets {
         dict set trunk $net 1
@@ -326,9 +328,28 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
         }
     }
 
+    # The SRAMs' pins escape on met3 and met4 just outside their edges. A trunk wire along an edge, with its
+    # halo, left the pin nets no room there (run 97 at 05fc1e5: 15 met4 spacing markers under sm_buffer1, by a
+    # trunk wire 1.7 um below its pins), so the trunk route keeps out of a band round each SRAM.
+    set tech [$block getTech]
+    set band [expr {round($trunk_sram_band * [$block getDbUnitsPerMicron])}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            foreach name $clock_layers {
+                lappend bands [odb::dbObstruction_create $block [$tech findLayer $name] [expr {[$box xMin] - $band}] \
+                    [expr {[$box yMin] - $band}] [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+            }
+        }
+    }
+
     set_routing_layers -signal [join $clock_layers -] -clock [join $clock_layers -]
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach obstruction $bands {
+        odb::dbObstruction_destroy $obstruction
+    }
 
     foreach net $hidden {
         $net clearSpecial
