@@ -195,3 +195,33 @@ there even at double spacing. What the placement does there (the column
 packs at the global placement's density of 0.40, and the corner and the
 south edge hold most of its ports and crossings) is to be measured in the
 next run.
+
+Run 97's route stage at 05fc1e5, with the halos
+-----------------------------------------------
+
+The route stage ran again with the halos (trunk route 7.9 minutes, 23,876
+halos; full detailed route 67 minutes). check_rules on its database::
+
+    RULE 1 clock routing: FAIL, 3 departures (2857 clock nets, 305 above the leaf buffers, 12834 trunk wires on met3 and met4)
+        layer      3
+    RULE 2 padding: PASS, 0 departures
+    RULE 3 reserved tracks: PASS, 0 departures
+
+The 375 spacing departures are gone. The three left are met2 and via2 shapes
+of ``clk_level0_194_net``, the one trunk net that the trunk route could not
+finish: its 16 passes left six met3 spacing markers between its own via pads
+at (2,499, 28) um, near the south edge. The full route then routes that net
+like any other, from met1 up. A second trunk session for such nets, at the
+default rule and from met3 up, is the next step.
+
+The clock figures are those of the first route (ss: 2.444 to 3.254 ns, skew
+0.811 ns, FAIL; tt: 0.428 ns and ff: 0.282 ns of skew, PASS).
+
+The route itself ended at 15 met4 spacing markers after 64 passes, all at
+y = 1,916 um under sm_buffer1's pins: a trunk wire on met3 1.7 um below the
+SRAM's edge, with its halo, left the pin nets no room to drop from met4, so
+they jogged on met4 beside one another. The route without halos had been
+clean there. The trunk route now keeps 4 um outside every SRAM on met3 and
+met4, by obstructions that it removes once the trunk is routed (8190d25; a
+one-pass trial on run 97's global route checked the obstructions in and
+out). It has not been routed in full.
