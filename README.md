@@ -26,14 +26,16 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   ff (0.283 ns) pass. Only 16 pins arrive more than 0.6 ns early, all under
   one east arm. The spread comes from the cells that the balance made small,
   whose delays stray up to 0.16 ns from the estimate. Open.
-- **Rule 1: the trunk stays on met3 and met4, the spacing is the last
-  departure.** The route stage routes the 305 trunk nets first, in a session
-  of their own, and fixes them. On the route stage's database check_rules
-  finds 3 layer departures (the one trunk net that the trunk route left to
-  the full route) and 375 spacing departures, where other nets come within
-  0.37 to 0.55 um of the trunk. Rules 2 and 3 pass (no departure). Since
-  05fc1e5 obstructions over the fixed trunk keep the other nets at 0.6 um;
-  the route stage is running again with them.
+- **Rule 1: three departures left, rules 2 and 3 met.** The route stage
+  routes the 305 trunk nets first, in a session of their own, fixes them,
+  and covers them with obstructions 0.3 um wider on each side, so that the
+  other nets keep 0.6 um off them. On the route stage's database at 05fc1e5,
+  check_rules finds 3 departures of rule 1 (met2 shapes of the one trunk net
+  that the trunk route left to the full route) and none of rules 2 and 3.
+  Without the obstructions there were 375 spacing departures. That route
+  ended with 15 router markers under an SRAM's pins, where a trunk wire ran
+  along the SRAM's edge. The trunk route now keeps 4 um off the SRAMs; not
+  yet routed in full.
 - **Setup: -8.32 ns after the detailed route, from detoured nets.** The
   global route detours 953 nets, and the 30 longest detours (6.5 to 9.8 mm
   of guides for pins 0.16 to 0.66 mm apart) all lie at the notch's inner
@@ -44,7 +46,7 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   route on a pin without an access point (DRT-1231). It now routes in a
   session of its own and takes the named pins' nets up again in the next.
 - **Time of `make signoff`:** tree stage 24 min, global route 29 min, route
-  stage 67 min (trunk 8, full route 53). The ECO, patch, reroute, finish,
+  stage 67 to 74 min (trunk 8, full route 53 to 67). The ECO, patch, reroute, finish,
   sign-off and view stages of the current flow have not run, so the 5-hour
   budget is not shown (record 014).
 
@@ -98,7 +100,7 @@ the current flow until it reaches sign-off.
 | detailed route violations | 0 | 0 | run 76 |
 | antenna | 0 nets | 0 | run 77 |
 | static IR drop | 3% per rail | 0.085% on each rail | run 77 |
-| manufacturability rules | 0 departures | run 97 (route stage at e548868): rule 1 378 (375 spacing, 3 layer), rule 2 0, rule 3 0 (missed); run 81 (route stage, before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
+| manufacturability rules | 0 departures | run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
 | scan shift through all chains | pass | pass, 9 chains, 13,969 flops, on run 82's global placement and on run 76's final database (stock tree); final database of the current flow open | runs 76, 82 (own check) |
 | bench, coverage, mutants | pass | pass | run 77 |
 | sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
