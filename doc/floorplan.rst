@@ -358,10 +358,14 @@ reached the trunk's pins by met2 legs of up to 38 um from met3 segments
 elsewhere in the tile row, which gave 4,811 departures in run 81. The route
 stage therefore routes the trunk nets first and alone, with met3 as the lowest
 routing layer, so that only via stacks come down to their pins
-(``flow/clock_trunk.tcl``). Their wires are then marked fixed, and the full
-route and every later router pass keep them. A trunk net whose own route still
-has a violation is left to the full route. A later stage that moves a trunk
-net's pins routes that net again like any other.
+(``flow/clock_trunk.tcl``). That route keeps 4 um outside every SRAM, where
+the SRAM pins escape. Their wires are then marked fixed, and the full
+route and every later router pass keep them. The router keeps only a layer's
+own spacing from a fixed wire, so obstructions over the trunk's met3 and met4
+shapes, 0.3 um wider on each side, hold the other nets at 0.6 um until the
+finish stage removes them. A trunk net whose own route still has a violation
+is left to the full route, which may take it below met3. A later stage that
+moves a trunk net's pins routes that net again like any other.
 
 Rule 2, padding. Every cell master with five or more signal pins (scan flops,
 full adders, 4:1 muxes and the larger AOI and OAI gates) gets one site of
