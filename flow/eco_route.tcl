@@ -1,20 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join $root flow routed_stage.tcl]
 set_thread_count 12
-# A trial run keeps its databases and reports in a folder of its own.
-if {[info exists ::env(MUD_RUN_DIR)]} {
-    set build_dir [file normalize $::env(MUD_RUN_DIR)]
-    set report_dir $build_dir/reports
-}
-file mkdir $report_dir
-
-read_db $build_dir/5_eco_repaired.odb
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_flow_sdc
-set_flow_rc
-set block [ord::get_db_block]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-source [file join $root flow rule_padding.tcl]
+open_routed_stage 5_eco_repaired.odb
 
 # PINS WITHOUT ACCESS
 # The router can stop on a pin without an access point (DRT-1231), on a net that the repair left alone (the
