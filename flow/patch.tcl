@@ -33,13 +33,8 @@ if {$round eq "parasitics"} {
     stage_done patch_parasitics
     exit
 }
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_flow_sdc
-set_flow_rc
-set block [ord::get_db_block]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-source [file join $root flow rule_padding.tcl]
+source [file join $root flow routed_stage.tcl]
+routed_stage_settings
 set diode_master sky130_fd_sc_hd__diode_2
 proc patch_note {message} {
     puts "patch: round $::round: [expr {[clock seconds] - $::stage_start}] s: $message"
