@@ -225,3 +225,18 @@ clean there. The trunk route now keeps 4 um outside every SRAM on met3 and
 met4, by obstructions that it removes once the trunk is routed (8190d25; a
 one-pass trial on run 97's global route checked the obstructions in and
 out). It has not been routed in full.
+
+The ECO stage at 71d66fa
+------------------------
+
+On the route stage with the halos, the ECO stage's repair read -8.392 ns of
+setup and reached -1.017 ns (TNS -19.1 ns, 56 endpoints) by resizing 688
+cells, with hold at +0.035 ns; 3,065 nets were taken up again (9 minutes).
+Its first route session stopped on the same pin as before, and named it::
+
+    [ERROR DRT-1231] Pin u_ring_node.status\[16\]_reg/RESET_B does not have access point
+    eco: pins without access, for the next session: {u_ring_node.status\[16\]_reg/RESET_B}
+
+The second session took that pin's net up again and routed past the point
+where the first had stopped (first pass: 23,131 violations). The session's
+end stopped it there, so the stage's result is open.

@@ -982,7 +982,7 @@ flow unless a later row carries it.
      - 5
      - 016-clock-parasitics.rst
    * - 97
-     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss); its first global route (46 min) went to run 100. The tree stage ran again at 8785001 (inverter pair, slew-bounded balance): clk 2.699 to 3.127 ns, skew 0.428 ns, ring_clk 1.697 to 1.985 ns, 12 clock pins over 0.15 ns at tt (estimate). Route stage at e548868 (trunk in a session of its own): clean after 13 passes; clk 2.446 to 3.260 ns, skew 0.814 ns at ss (check_clocks FAIL; tt, ff PASS); rule 1: 375 spacing and 3 layer departures, rules 2 and 3 PASS. ECO stage: repair to -1.170 ns, then DRT-1231 in its detailed route. Route stage again at 05fc1e5 (trunk halos): rule 1 down to 3 layer departures (one trunk net that the trunk route left), rules 2 and 3 PASS, 15 met4 router markers under sm_buffer1's pins, clock figures as before
+     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss); its first global route (46 min) went to run 100. The tree stage ran again at 8785001 (inverter pair, slew-bounded balance): clk 2.699 to 3.127 ns, skew 0.428 ns, ring_clk 1.697 to 1.985 ns, 12 clock pins over 0.15 ns at tt (estimate). Route stage at e548868 (trunk in a session of its own): clean after 13 passes; clk 2.446 to 3.260 ns, skew 0.814 ns at ss (check_clocks FAIL; tt, ff PASS); rule 1: 375 spacing and 3 layer departures, rules 2 and 3 PASS. ECO stage: repair to -1.170 ns, then DRT-1231 in its detailed route. Route stage again at 05fc1e5 (trunk halos): rule 1 down to 3 layer departures (one trunk net that the trunk route left), rules 2 and 3 PASS, 15 met4 router markers under sm_buffer1's pins, clock figures as before. ECO stage again at 71d66fa: repair to -1.017 ns (hold +0.035 ns); its first route session stopped on DRT-1231 and named the pin, the second took the pin's net up and was in its passes when the session ended
      - -8.322 (route stage); -0.25 (tree stage at 8785001; -0.15 at 4de172b)
      - -418.20
      - +0.03

@@ -42,9 +42,12 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   corner, where the logic column meets the notch. The ECO stage's repair
   reaches -1.17 ns on those parasitics. The cause of the corner's congestion
   is open.
-- **ECO stage: a pin without access.** The ECO stage stopped in its detailed
-  route on a pin without an access point (DRT-1231). It now routes in a
-  session of its own and takes the named pins' nets up again in the next.
+- **ECO stage: a pin without access, taken up in a second session.** The
+  ECO stage's repair reaches -1.02 ns of setup (hold +0.035 ns). Its detailed
+  route stopped on a pin without an access point (DRT-1231). It now routes in
+  a session of its own, and the next session takes the named pins' nets up
+  again: in run 97 the second session routed past that point, and was in its
+  passes when this revision was made.
 - **Time of `make signoff`:** tree stage 24 min, global route 29 min, route
   stage 67 to 74 min (trunk 8, full route 53 to 67). The ECO, patch, reroute, finish,
   sign-off and view stages of the current flow have not run, so the 5-hour
@@ -52,8 +55,8 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
 
 Other items:
 
-- Setup -0.25 ns (TNS -0.52 ns) after run 97's tree stage, -8.32 ns after its
-  route stage, -1.17 ns on its ECO stage's repair estimate.
+- Setup -0.25 ns (TNS -0.52 ns) after run 97's tree stage, -8.32 to -8.39 ns
+  after its route stage, -1.02 ns on its ECO stage's repair estimate.
 - Scan: check_scan passes on run 82's global placement (9 chains, 13,969
   flops). The check on a final database is open.
 - Hand-off views (`make views`): LEF abstract, Liberty models per corner,
@@ -63,8 +66,8 @@ Other items:
   ss model misses corr_ready's clock-to-output by 21.0 ps against 20 ps. Not
   run on the current flow.
 - CI runs the flow through global placement, beside the function checks:
-  17 to 28.7 minutes on this machine with flow runs beside it (19 minutes
-  at d9c21cc).
+  17 to 28.7 minutes on this machine with flow runs beside it (16.8 minutes
+  at aad3d94).
 - RTL freeze is declared (below).
 
 Every open item is listed in `signoff/pending`.
