@@ -127,7 +127,7 @@ and 2.5 hours. So part of run 85's slowness comes from the new placement or
 from the machine. Run 87's second pass left 38,489 violations (run 81:
 39,302; run 85: 49,966). Only its later passes will show whether the
 detoured nets caused run 85's slow convergence. They had not run when these
-records were written, and the session's end stops the run. The detours themselves come from congestion in the K-best
+records were written, and the run was stopped there. The detours themselves come from congestion in the K-best
 area, which is a placement matter and remains open.
 
 Rule 1: where the jogs come from
@@ -194,7 +194,7 @@ placement estimate is -0.20 ns (TNS -1.52 ns), clk 2.972 to 3.483 ns.
 Run 88: detailed route
 ----------------------
 
-The session's end stopped run 87. ``make signoff`` was started again in the
+Run 87 was stopped there. ``make signoff`` was started again in the
 same clone at 19317d4 (commits after e3b09dc changed records and comments
 only), and the stamps sent it straight to the detailed route of run 86's
 database. The router's passes repeated run 87's exactly (80,417, 38,489) and

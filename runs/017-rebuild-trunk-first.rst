@@ -42,6 +42,6 @@ run 88's placement. The next trials start from this rebuild's placement.
 After the repair the tree stage reads clk at 3.095 to 3.566 ns (skew
 0.472 ns), 22 clock pins over 0.15 ns of slew at tt on the estimate (worst
 0.200 ns; run 83: 125 pins), and setup at -0.15 ns (TNS -0.79 ns). The stage
-took 38 minutes, its balance 19 and its repair 18. The session's end stops
-the rebuild in its global route. ``make signoff`` in the same clone resumes
+took 38 minutes, its balance 19 and its repair 18. The rebuild was stopped
+in its global route. ``make signoff`` in the same clone resumes
 from the tree stage's database.

@@ -238,5 +238,5 @@ Its first route session stopped on the same pin as before, and named it::
     eco: pins without access, for the next session: {u_ring_node.status\[16\]_reg/RESET_B}
 
 The second session took that pin's net up again and routed past the point
-where the first had stopped (first pass: 23,131 violations). The session's
-end stopped it there, so the stage's result is open.
+where the first had stopped (first pass: 23,131 violations). It was stopped
+there, so the stage's result is open.

@@ -882,7 +882,7 @@ flow unless a later row carries it.
      - 29.4
      - 014-clean-rebuild.rst
    * - 87
-     - detailed route of run 86, stopped by the session's end in pass 3: 80,417 and 38,489 violations after passes 1 and 2 (run 81: 81,374 and 39,302)
+     - detailed route of run 86, stopped in pass 3: 80,417 and 38,489 violations after passes 1 and 2 (run 81: 81,374 and 39,302)
      -
      -
      -
