@@ -10,7 +10,8 @@ proc router_report_faults {path block} {
     set violations 0
     set handle [open $path r]
     foreach line [split [read $handle] \n] {
-        if {[regexp {^violation type: \S+$} $line]} {
+        # Types may be several words (Metal Spacing, Cut Short).
+        if {[regexp {^violation type: \S.*$} $line]} {
             incr violations
         } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
             set line_nets {}
@@ -23,7 +24,7 @@ proc router_report_faults {path block} {
                     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
                         set with_sram 1
                     }
-                } elseif {![regexp {^(obs|pin|blkg):} $source]} {
+                } elseif {![regexp {^(obs|obstruction|pin|blkg):} $source]} {
                     error "routed_faults: unparsed source '$source' in $path"
                 }
             }
