@@ -240,3 +240,19 @@ Its first route session stopped on the same pin as before, and named it::
 The second session took that pin's net up again and routed past the point
 where the first had stopped (first pass: 23,131 violations). It was stopped
 there, so the stage's result is open.
+
+The second route session finished: 24 passes in 30 minutes, from 23,131 to
+119 violations (98 shorts, 19 metal spacing, 2 cut shorts), the stage 47
+minutes in all. Of the shorts, 56 lines name the notch's obstructions: nets
+such as ``net9182`` and ``net1788``, detoured at the notch corner, have wires
+inside the notch at x = 1,925 to 2,010 um, y = 1,285 to 1,315 um. The first
+global route had already put guides of ``net9182`` there, in gcells of no
+capacity. The patch stage then stopped at once, since the router report's
+parser knew neither types of two words (Metal Spacing) nor obstruction
+sources::
+
+    Error: patch.tcl, 55 routed_faults: unparsed line in .../eco_drc.rpt: violation type: Metal Spacing
+
+The parser reads both now. The report is read in full: 119 violations on 24
+nets. Nets routed into the notch are the global route's doing, like the SRAM
+crossings that the flow already routes again, and are open.

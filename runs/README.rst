@@ -982,14 +982,14 @@ flow unless a later row carries it.
      - 5
      - 016-clock-parasitics.rst
    * - 97
-     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss); its first global route (46 min) went to run 100. The tree stage ran again at 8785001 (inverter pair, slew-bounded balance): clk 2.699 to 3.127 ns, skew 0.428 ns, ring_clk 1.697 to 1.985 ns, 12 clock pins over 0.15 ns at tt (estimate). Route stage at e548868 (trunk in a session of its own): clean after 13 passes; clk 2.446 to 3.260 ns, skew 0.814 ns at ss (check_clocks FAIL; tt, ff PASS); rule 1: 375 spacing and 3 layer departures, rules 2 and 3 PASS. ECO stage: repair to -1.170 ns, then DRT-1231 in its detailed route. Route stage again at 05fc1e5 (trunk halos): rule 1 down to 3 layer departures (one trunk net that the trunk route left), rules 2 and 3 PASS, 15 met4 router markers under sm_buffer1's pins, clock figures as before. ECO stage again at 71d66fa: repair to -1.017 ns (hold +0.035 ns); its first route session stopped on DRT-1231 and named the pin, the second took the pin's net up and was in its passes when the session ended
+     - clean rebuild at 4de172b (trunk-first route, rule 3 obstruction, 2 um clock pins; new trunk pulled in at ac3b869), through the tree stage: clk 3.095 to 3.566 ns, skew 0.472 ns (estimate, ss); its first global route (46 min) went to run 100. The tree stage ran again at 8785001 (inverter pair, slew-bounded balance): clk 2.699 to 3.127 ns, skew 0.428 ns, ring_clk 1.697 to 1.985 ns, 12 clock pins over 0.15 ns at tt (estimate). Route stage at e548868 (trunk in a session of its own): clean after 13 passes; clk 2.446 to 3.260 ns, skew 0.814 ns at ss (check_clocks FAIL; tt, ff PASS); rule 1: 375 spacing and 3 layer departures, rules 2 and 3 PASS. ECO stage: repair to -1.170 ns, then DRT-1231 in its detailed route. Route stage again at 05fc1e5 (trunk halos): rule 1 down to 3 layer departures (one trunk net that the trunk route left), rules 2 and 3 PASS, 15 met4 router markers under sm_buffer1's pins, clock figures as before. ECO stage again at 71d66fa: repair to -1.017 ns (hold +0.035 ns); its first route session stopped on DRT-1231 and named the pin, the second took the pin's net up and ended at 119 violations after 24 passes (56 on nets routed into the notch); the patch stage then stopped on the router report's parser
      - -8.322 (route stage); -0.25 (tree stage at 8785001; -0.15 at 4de172b)
      - -418.20
      - +0.03
      - 0
      - 0
      -
-     - 91 to the first tree stage; tree stage again 24, global route 29, route 67 (trunk 8.4, detailed 53), ECO repair 9; route again 74 (trunk 7.9, detailed 67)
+     - 91 to the first tree stage; tree stage again 24, global route 29, route 67 (trunk 8.4, detailed 53), ECO repair 9; route again 74 (trunk 7.9, detailed 67); ECO again 47 (repair 9, route sessions 8 and 30)
      - 017-rebuild-trunk-first.rst, 018-inverter-pair-and-trunk-session.rst
    * - 98
      - ECO stage of run 88's rebuild (19317d4), stopped in pass 12 after 2.6 hours: repair to -1.933 ns (one endpoint), 1,978 changed and 796 detoured nets routed again, 843 violations after 11 passes

@@ -46,8 +46,11 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   ECO stage's repair reaches -1.02 ns of setup (hold +0.035 ns). Its detailed
   route stopped on a pin without an access point (DRT-1231). It now routes in
   a session of its own, and the next session takes the named pins' nets up
-  again: in run 97 the second session routed past that point, and was in its
-  passes when this revision was made.
+  again: in run 97 the second session routed past that point and ended at
+  119 router violations after 24 passes, 56 of them on nets that the global
+  route had taken into the notch. The patch stage, which mends such leftovers,
+  stopped on the router report's parser, which now reads that report; it has
+  not run.
 - **Time of `make signoff`:** tree stage 24 min, global route 29 min, route
   stage 67 to 74 min (trunk 8, full route 53 to 67). The ECO, patch, reroute, finish,
   sign-off and view stages of the current flow have not run, so the 5-hour
