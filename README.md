@@ -51,10 +51,11 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   route had taken into the notch. The patch stage, which mends such leftovers,
   stopped on the router report's parser, which now reads that report; it has
   not run.
-- **Time of `make signoff`:** tree stage 24 min, global route 29 min, route
-  stage 67 to 74 min (trunk 8, full route 53 to 67). The ECO, patch, reroute, finish,
-  sign-off and view stages of the current flow have not run, so the 5-hour
-  budget is not shown (record 014).
+- **Time of `make signoff`:** synthesis to placement about 52 min, tree
+  stage 24 min, global route 29 min, route stage 67 to 74 min (trunk 8, full
+  route 53 to 67), ECO stage 47 min: about 4 hours to the patch stage. The
+  patch, reroute, finish, sign-off and view stages of the current flow have
+  not run, so the 5-hour budget is not shown (record 014).
 
 Other items:
 
