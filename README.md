@@ -15,7 +15,7 @@ The picture shows run 97's route stage (flow at e548868): cells (orange) and SRA
 and the last full sign-off is still run 77, on run 76's GDS with the stock
 tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
 125,895 cells against 252,000). The clean rebuild of the current flow (run
-97, records 017 and 018) has reached its ECO stage. Its results so far:
+97, records 017 and 018) has run through its ECO stage. Its results so far:
 
 - **Clock tree: insertion delay met, skew missed at ss.** The trunk cells
   and region taps are now an inverter pair (clkinv_16), and the balance keeps
@@ -40,8 +40,8 @@ tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
   global route detours 953 nets, and the 30 longest detours (6.5 to 9.8 mm
   of guides for pins 0.16 to 0.66 mm apart) all lie at the notch's inner
   corner, where the logic column meets the notch. The ECO stage's repair
-  reaches -1.17 ns on those parasitics. The cause of the corner's congestion
-  is open.
+  reaches -1.17 and -1.02 ns on those parasitics (two runs). The cause of the
+  corner's congestion is open.
 - **ECO stage: a pin without access, taken up in a second session.** The
   ECO stage's repair reaches -1.02 ns of setup (hold +0.035 ns). Its detailed
   route stopped on a pin without an access point (DRT-1231). It now routes in
