@@ -119,9 +119,10 @@ module mud_config_sync (
     end
 
     // SNAPSHOT AND SHADOW
-    // The snapshot follows the counters while no request is up and holds from the edge that raises it.
+    // The snapshot follows the counters only while no request is up and the core is out of reset. A core reset
+    // clears the request while the ring may still be copying, so the snapshot holds until the reset is released.
     always_ff @(posedge clk) begin
-        if (!request) begin
+        if (!request && rst_n) begin
             status_snapshot <= status;
         end
         if (load && (!shadow_loaded || held_apply)) begin
