@@ -73,7 +73,8 @@
       "+test=resets +seed=8",
       "+test=ring +seed=9",
       "+test=saturation +seed=10",
-      "+test=extremes +seed=11"
+      "+test=extremes +seed=11",
+      "+test=snapshot +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,6 +49,12 @@ Runs
    * - extremes
      - codes whose diagonals reach every rsqrt range, saturated child
        distances and metrics, an LLR scale of 0 and a clip of 0
+   * - snapshot
+     - a core reset of the minimum length swept in 3.7 ns steps over the
+       status copy of an apply handshake, at four phases of ring_clk against
+       clk, with five status counters above 0. A status read during the reset
+       returns the counts of the handshake before, and all six read 0 after
+       the handshake that follows the release
 
 The outputs are checked in every cycle: while soft_valid is low the soft outputs
 keep the last beat, after a core reset they are 0, and between frames the ring

@@ -1877,6 +1877,110 @@ module mud_tb;
         check_counters("after reset");
     endtask
 
+    // The core reset is swept over the copy of an apply handshake at several phases of ring_clk against clk.
+    // No traffic runs from the handshake before it, so the ring must show that handshake's counts until the
+    // copy after the release, whether or not the swept copy took place.
+    localparam int SNAPSHOT_PHASES = 4;
+    localparam int SNAPSHOT_STEPS = 80;
+    localparam real SNAPSHOT_STEP_NS = 3.7;
+
+    task automatic align_ring_phase(real lag_ns);
+        realtime edge_time;
+        forever begin
+            @(posedge ring_clk);
+            edge_time = $realtime;
+            @(posedge clk);
+            if ($realtime - edge_time >= lag_ns && $realtime - edge_time < lag_ns + 1.5)
+                break;
+        end
+    endtask
+
+    task automatic snapshot_traffic(int step);
+        int slot;
+        int next;
+
+        // framing errors on both streams
+        slot = take_slot();
+        for (int n = 0; n <= step % 3; n++)
+            void'(add_corr(K1, 9, slot, EARLY_LAST, 0));
+        for (int n = 0; n <= step % 4; n++)
+            add_field(K1, 0, 5, slot, 0, SHORT_CHANGE);
+
+        // a clamped slot that loses an older field and is finished by two newer ones, which stay
+        slot = take_slot();
+        next = take_slot();
+        void'(add_corr(K1_ZERO, 5, slot));
+        add_field(K1, 0, 5, (slot + 13) % 16, 0);
+        add_field(K1, 0, 5, next, 0);
+        add_field(K1, 1, 5, next, 1);
+        while (corr_pending.size() > 0 || mf_pending.size() > 0 || corr_busy || mf_busy
+               || pair_active || model_slots.size() > 0)
+            @(posedge clk);
+        wait_cycles(20);
+    endtask
+
+    task automatic test_snapshot();
+        int held [6];
+        set_codes(5, K1);
+        set_codes(9, K16_CONV);
+        set_globals(K1);
+        apply_wait();
+
+        for (int phase = 0; phase < SNAPSHOT_PHASES; phase++) begin
+            real lag;
+            lag = 0.5 + 3.0 * phase;
+            for (int step = 0; step < SNAPSHOT_STEPS; step++) begin
+                real offset;
+                logic [6:0] address;
+                logic [7:0] data;
+
+                // counts copied by a handshake
+                snapshot_traffic(step);
+                apply_wait();
+                if (!counts_known)
+                    fail("snapshot: status counters not predicted");
+                for (int n = 0; n < 6; n++) begin
+                    held[n] = model_count[n];
+                    expect_register(REG_STATUS + 7'(n), 8'(held[n]));
+                end
+                if (held[CORR_ERRORS] == 0 || held[MF_ERRORS] == 0 || held[LOST_SLOTS] == 0
+                    || held[LOST_FIELDS] == 0 || held[CLAMPS] == 0)
+                    fail("snapshot: a status counter stayed at 0 before the swept handshake");
+
+                // apply, core reset swept over its copy, one status read between that copy and the next
+                offset = SNAPSHOT_STEP_NS * step;
+                address = REG_STATUS + 7'(step % 5);
+                align_ring_phase(lag);
+                ring_write(REG_APPLY, 8'h01);
+                fork
+                    begin
+                        #(offset);
+                        rst_n = 1'b0;
+                        #400.0;
+                        rst_n = 1'b1;
+                    end
+                    begin
+                        #(offset + 100.0 > 260.0 ? offset + 100.0 : 260.0);
+                        ring_read(address, data);
+                        if (data !== 8'(held[step % 5]))
+                            fail($sformatf("snapshot: register %02h reads %02h during a core reset %0.1f ns after the apply at lag %0.1f ns, the handshake before copied %02h",
+                                           address, data, offset, lag, 8'(held[step % 5])));
+                    end
+                join
+
+                // the copy after the release holds the cleared counters
+                while (core_in_reset || waiting_open)
+                    @(posedge clk);
+                for (int n = 0; n < 6; n++)
+                    expect_register(REG_STATUS + 7'(n), 8'd0);
+            end
+            $display("snapshot: ring_clk lag %0.1f ns, %0d resets from 0 to %0.1f ns after the apply", lag,
+                     SNAPSHOT_STEPS, SNAPSHOT_STEP_NS * (SNAPSHOT_STEPS - 1));
+        end
+        snapshot_traffic(0);
+        check_counters("snapshot");
+    endtask
+
     // MAIN
     initial begin
         for (int n = 0; n < MAX_ITEMS; n++) begin
@@ -1912,6 +2016,7 @@ module mud_tb;
             "ring":         test_ring();
             "saturation":   test_saturation();
             "extremes":     test_extremes();
+            "snapshot":     test_snapshot();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
