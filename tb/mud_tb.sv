@@ -57,6 +57,10 @@ module mud_tb;
 
     localparam int MAX_ITEMS = 2048;
 
+    // SLOT NUMBERS
+    localparam int SLOT_BITS = 4;
+    localparam int SLOT_COUNT = 1 << SLOT_BITS;
+
     // PORTS
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -66,13 +70,13 @@ module mud_tb;
     logic [47:0] corr_data = '0;
     logic        corr_last = 1'b0;
     logic [3:0]  corr_carrier = '0;
-    logic [3:0]  corr_slot = '0;
+    logic [SLOT_BITS-1:0] corr_slot = '0;
     logic        corr_ready;
     logic        mf_valid = 1'b0;
     logic [47:0] mf_data = '0;
     logic        mf_last = 1'b0;
     logic [3:0]  mf_carrier = '0;
-    logic [3:0]  mf_slot = '0;
+    logic [SLOT_BITS-1:0] mf_slot = '0;
     logic        mf_field = 1'b0;
     logic        mf_ready;
     logic        soft_valid;
@@ -284,6 +288,8 @@ module mud_tb;
     longint slot_last_soft [MAX_ITEMS];
     int     slot_outcome [MAX_ITEMS];
     int     next_slot = 0;
+    longint corr_start [MAX_ITEMS];
+    longint mf_start [MAX_ITEMS];
 
     function automatic int corr_item_length(int id);
         if (corr_items[id].fault == EARLY_LAST)
@@ -292,7 +298,8 @@ module mud_tb;
     endfunction
 
     function automatic void corr_beat(input int id, input int index, output logic [47:0] data,
-                                      output logic last, output logic [3:0] carrier, output logic [3:0] slot);
+                                      output logic last, output logic [3:0] carrier,
+                                      output logic [SLOT_BITS-1:0] slot);
         item_t item;
         int length;
         item = corr_items[id];
@@ -300,13 +307,13 @@ module mud_tb;
         data = case_mem[item.case_id][CORR_LINE + index][47:0];
         last = index == length - 1;
         carrier = 4'(item.carrier);
-        slot = 4'(item.slot);
+        slot = SLOT_BITS'(item.slot);
         case (item.fault)
             EARLY_LAST:     last = index == item.position;
             MISSING_LAST:   last = 1'b0;
             SPURIOUS_LAST:  last = last || index == item.position;
             CARRIER_CHANGE: if (index >= item.position) carrier = 4'(item.carrier + 1);
-            SLOT_CHANGE:    if (index >= item.position) slot = 4'(item.slot + 5);
+            SLOT_CHANGE:    if (index >= item.position) slot = SLOT_BITS'(item.slot + 5);
             default: ;
         endcase
     endfunction
@@ -324,7 +331,7 @@ module mud_tb;
     endfunction
 
     function automatic void mf_beat(input int id, input int index, output logic [47:0] data, output logic last,
-                                    output logic [3:0] carrier, output logic [3:0] slot, output logic field);
+                                    output logic [3:0] carrier, output logic [SLOT_BITS-1:0] slot, output logic field);
         item_t item;
         int length;
         int line;
@@ -334,13 +341,13 @@ module mud_tb;
         data = case_mem[item.case_id][line < SOFT_LINE ? line : SOFT_LINE - 1][47:0];
         last = index == length - 1;
         carrier = 4'(item.carrier);
-        slot = 4'(item.slot);
+        slot = SLOT_BITS'(item.slot);
         field = item.field[0];
         case (item.fault)
             MISSING_LAST:   last = 1'b0;
             SPURIOUS_LAST:  last = last || index == item.position;
             CARRIER_CHANGE: if (index >= item.position) carrier = 4'(item.carrier + 3);
-            SLOT_CHANGE:    if (index >= item.position) slot = 4'(item.slot + 1);
+            SLOT_CHANGE:    if (index >= item.position) slot = SLOT_BITS'(item.slot + 1);
             FIELD_CHANGE:   if (index >= item.position) field = !field;
             SHORT_CHANGE:   if (index == 1) carrier = 4'(item.carrier + 3);
             default: ;
@@ -366,7 +373,7 @@ module mud_tb;
     function automatic int take_slot();
         int slot;
         slot = next_slot;
-        next_slot = (next_slot + 1) % 16;
+        next_slot = (next_slot + 1) % SLOT_COUNT;
         return slot;
     endfunction
 
@@ -427,6 +434,10 @@ module mud_tb;
                 id = corr_pending.pop_front();
                 corr_busy = 1'b1;
                 length = corr_item_length(id);
+                while (id < MAX_ITEMS && cycle < corr_start[id] && !corr_abort) begin
+                    @(posedge clk);
+                    #(drive_delay);
+                end
                 for (int n = 0; n < length && !corr_abort; n++) begin
                     if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
                         corr_valid = 1'b0;
@@ -468,6 +479,10 @@ module mud_tb;
                 id = mf_pending.pop_front();
                 mf_busy = 1'b1;
                 length = mf_item_length(id);
+                while (id < MAX_ITEMS && cycle < mf_start[id] && !mf_abort) begin
+                    @(posedge clk);
+                    #(drive_delay);
+                end
                 for (int n = 0; n < length && !mf_abort; n++) begin
                     if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
                         mf_valid = 1'b0;
@@ -613,7 +628,7 @@ module mud_tb;
         model_slots.push_back(slot);
     endfunction
 
-    function automatic void corr_receive(logic [3:0] carrier, logic [3:0] slot, logic last, int item, int index);
+    function automatic void corr_receive(logic [3:0] carrier, logic [SLOT_BITS-1:0] slot, logic last, int item, int index);
         case (corr_state)
             IDLE: begin
                 corr_current.item = item;
@@ -660,7 +675,8 @@ module mud_tb;
         endcase
     endfunction
 
-    function automatic void mf_receive(logic [3:0] carrier, logic [3:0] slot, logic field, logic last, int item, int index);
+    function automatic void mf_receive(logic [3:0] carrier, logic [SLOT_BITS-1:0] slot, logic field, logic last,
+                                      int item, int index);
         case (mf_state)
             IDLE: begin
                 mf_current.item = item;
@@ -702,6 +718,11 @@ module mud_tb;
         pair_active = 1'b0;
     endfunction
 
+    // 0 for the same slot, 1 .. SLOT_COUNT / 2 - 1 for a newer one, the rest for an older one
+    function automatic int slot_distance(int field_slot, int paired_slot);
+        return (field_slot - paired_slot) & (SLOT_COUNT - 1);
+    endfunction
+
     function automatic void pair_run();
         forever begin
             field_t field;
@@ -717,7 +738,7 @@ module mud_tb;
             if (model_fields.size() == 0)
                 return;
             field = model_fields[0];
-            distance = (field.slot - pair_slot.slot) & 15;
+            distance = slot_distance(field.slot, pair_slot.slot);
             if (distance == 0) begin
                 void'(model_fields.pop_front());
                 if (field.carrier != pair_slot.carrier) begin
@@ -749,13 +770,35 @@ module mud_tb;
                 end
                 if (pair_done[0] && pair_done[1])
                     pair_finish();
-            end else if (distance >= 8) begin
+            end else if (distance >= SLOT_COUNT / 2) begin
                 void'(model_fields.pop_front());
                 count_event(LOST_FIELDS);
             end else begin
                 pair_finish();
             end
         end
+    endfunction
+
+    // DETECTED FIELDS
+    // Each detected field is matched to the first field sent after the last match with its tag and index,
+    // because fields leave in their arrival order. This needs no model of the pairing.
+    bit     attribute_on = 1'b0;
+    int     field_owner [MAX_ITEMS];
+    bit     owner_clean [MAX_ITEMS];
+    bit [1:0] owner_seen [MAX_ITEMS];
+    int     owner_item [MAX_ITEMS];
+    int     owner_count = 0;
+    int     attribute_next = 0;
+    int     stray_fields = 0;
+
+    function automatic void attribute_field(int carrier, int field);
+        for (int id = attribute_next; id < mf_items.size() && id < MAX_ITEMS; id++)
+            if (field_owner[id] >= 0 && mf_items[id].carrier == carrier && mf_items[id].field == field) begin
+                owner_seen[field_owner[id]][field] = 1'b1;
+                attribute_next = id + 1;
+                return;
+            end
+        stray_fields++;
     endfunction
 
     // SOFT OUTPUT CHECK
@@ -812,6 +855,8 @@ module mud_tb;
                            entry.carrier, entry.field, soft_data[63:32]));
 
         if (is_last || soft_last) begin
+            if (attribute_on)
+                attribute_field(int'(soft_carrier), int'(soft_field));
             if (entry.slot_item >= 0 && entry.slot_item < MAX_ITEMS) begin
                 slot_last_soft[entry.slot_item] = cycle;
                 if (entry.alt_clip >= 0) begin
@@ -1407,7 +1452,7 @@ module mud_tb;
         // older field ahead of a slot's own fields
         slot = take_slot();
         void'(add_corr(K8, 2, slot));
-        add_field(K8, 0, 2, (slot + 13) % 16, 0);
+        add_field(K8, 0, 2, (slot + SLOT_COUNT - 3) % SLOT_COUNT, 0);
         add_field(K8, 0, 2, slot, 0);
         add_field(K8, 1, 2, slot, 1);
 
@@ -1837,7 +1882,7 @@ module mud_tb;
         slot = take_slot();
         void'(add_corr(K1, 5, slot));
         for (int n = 0; n < 300; n++)
-            add_field(K1, 0, 5, (slot + 15) % 16, 0, EARLY_LAST, 0);
+            add_field(K1, 0, 5, (slot + SLOT_COUNT - 1) % SLOT_COUNT, 0, EARLY_LAST, 0);
         add_field(K1, 0, 5, slot, 0);
         add_field(K1, 1, 5, slot, 1);
 
@@ -1910,7 +1955,7 @@ module mud_tb;
         slot = take_slot();
         next = take_slot();
         void'(add_corr(K1_ZERO, 5, slot));
-        add_field(K1, 0, 5, (slot + 13) % 16, 0);
+        add_field(K1, 0, 5, (slot + SLOT_COUNT - 3) % SLOT_COUNT, 0);
         add_field(K1, 0, 5, next, 0);
         add_field(K1, 1, 5, next, 1);
         while (corr_pending.size() > 0 || mf_pending.size() > 0 || corr_busy || mf_busy
@@ -1981,6 +2026,161 @@ module mud_tb;
         check_counters("snapshot");
     endtask
 
+    // Two-code carrier-slots on tags 0 .. 5 in turn with consecutive slot numbers, both streams paced at
+    // 90% of the block's rate, each slot's correlation block ahead of its two fields.
+    localparam int CASE_EXTRA = 0;
+    localparam int CASE_GAP = 1;
+    localparam int CASE_JUMP = 2;
+
+    longint pairing_base = 0;
+    int     pairing_period = 0;
+    int     pairing_number = 0;
+
+    function automatic void pairing_field(int owner, int carrier, int number, int field, int index);
+        add_field(K2, field, carrier, number, field);
+        mf_start[mf_items.size() - 1] = pairing_base + longint'(index) * pairing_period + 10;
+        field_owner[mf_items.size() - 1] = owner;
+    endfunction
+
+    function automatic int pairing_slot(int index, bit first, bit second);
+        int owner;
+        int id;
+        owner = owner_count++;
+        id = add_corr(K2, index % 6, pairing_number);
+        corr_start[id] = pairing_base + longint'(index) * pairing_period;
+        owner_item[owner] = id;
+        owner_clean[owner] = first && second;
+        owner_seen[owner] = 2'b00;
+        if (first)
+            pairing_field(owner, index % 6, pairing_number, 0, index);
+        if (second)
+            pairing_field(owner, index % 6, pairing_number, 1, index);
+        pairing_number = (pairing_number + 1) % SLOT_COUNT;
+        if (mf_items.size() >= MAX_ITEMS || corr_items.size() >= MAX_ITEMS)
+            fail("pairing: more items than the bench records");
+        return owner;
+    endfunction
+
+    // Waits until the fields are sent and the detections that the model expects are out. Slots whose
+    // fields all went may still wait for a field.
+    task automatic pairing_settle(string label);
+        longint start;
+        int quiet;
+        start = cycle;
+        quiet = 0;
+        while (quiet < 300) begin
+            @(posedge clk);
+            if (mf_pending.size() > 0 || mf_busy || expected.size() > 0 || soft_valid)
+                quiet = 0;
+            else
+                quiet++;
+            if (cycle - start > 60000) begin
+                fail($sformatf("%s: %0d fields to send and %0d detections due after 60000 cycles",
+                               label, mf_pending.size() + mf_busy, expected.size()));
+                return;
+            end
+        end
+    endtask
+
+    task automatic pairing_case(int kind, int value);
+        string label;
+        int first;
+        int last;
+        int owner;
+        int checked;
+        int missed;
+        pairing_base = cycle + 20;
+        case (kind)
+            CASE_EXTRA: begin
+                label = $sformatf("pairing: extra field %0d slots ahead", value);
+                for (int index = 0; index < 14; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+                pairing_field(-1, 7, (pairing_number + value) % SLOT_COUNT, 0, 14);
+                first = owner_count;
+                for (int index = 14; index < 23; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+            end
+            CASE_GAP: begin
+                label = $sformatf("pairing: %0d slots without fields", value);
+                for (int index = 0; index < 4; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+                for (int index = 4; index < 4 + value; index++)
+                    void'(pairing_slot(index, 1'b0, 1'b0));
+                first = owner_count;
+                for (int index = 4 + value; index < 28 + value; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+            end
+            default: begin
+                label = $sformatf("pairing: second field lost, slot numbers step by %0d", value);
+                for (int index = 0; index < 3; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+                void'(pairing_slot(3, 1'b1, 1'b0));
+                pairing_number = (pairing_number + value - 1) % SLOT_COUNT;
+                first = owner_count;
+                for (int index = 4; index < 16; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+            end
+        endcase
+        last = owner_count;
+        pairing_settle(label);
+
+        // the promise itself, from the detected fields alone
+        checked = 0;
+        missed = 0;
+        for (owner = first; owner < last; owner++)
+            if (owner_clean[owner]) begin
+                checked++;
+                if (owner_seen[owner] != 2'b11)
+                    missed++;
+            end
+        $display("%s: %0d of the %0d clean carrier-slots from the disturbance on have both fields detected",
+                 label, checked - missed, checked);
+        if (missed > 1)
+            fail($sformatf("%s: %0d clean carrier-slots after the disturbance lack a detected field, at most one may",
+                           label, missed));
+    endtask
+
+    task automatic test_pairing();
+        string cases;
+        int first;
+        longint block_cycles;
+        for (int carrier = 0; carrier < 16; carrier++)
+            set_codes(carrier, K2);
+        set_globals(K2);
+        apply_wait();
+        attribute_on = 1'b1;
+
+        // the block's own rate at full input rate
+        pairing_base = cycle;
+        pairing_period = 0;
+        pairing_number = next_slot;
+        first = owner_count;
+        for (int index = 0; index < 10; index++)
+            void'(pairing_slot(index, 1'b1, 1'b1));
+        drain("pairing rate");
+        block_cycles = (slot_last_soft[owner_item[first + 9]] - slot_last_soft[owner_item[first + 3]]) / 6;
+        pairing_period = int'((block_cycles * 10 + 8) / 9);
+        $display("pairing: the block takes %0d cycles per carrier-slot of two codes, the streams send one every %0d",
+                 block_cycles, pairing_period);
+
+        cases = "ABC";
+        void'($value$plusargs("pairing_cases=%s", cases));
+        for (int n = 0; n < cases.len(); n++)
+            case (cases[n])
+                "A": for (int ahead = 3; ahead <= 7; ahead++)
+                         pairing_case(CASE_EXTRA, ahead);
+                "B": for (int gap = 8; gap <= 12; gap++)
+                         pairing_case(CASE_GAP, gap);
+                "C": for (int step = 8; step <= 15; step++)
+                         pairing_case(CASE_JUMP, step);
+                default: fail($sformatf("pairing: unknown case %c", cases[n]));
+            endcase
+        drain("pairing");
+        if (stray_fields > 0)
+            fail($sformatf("pairing: %0d detected fields match no field sent", stray_fields));
+        check_counters("pairing");
+    endtask
+
     // MAIN
     initial begin
         for (int n = 0; n < MAX_ITEMS; n++) begin
@@ -1988,6 +2188,9 @@ module mud_tb;
             slot_first_soft[n] = -1;
             slot_last_soft[n] = -1;
             slot_outcome[n] = -1;
+            corr_start[n] = 0;
+            mf_start[n] = 0;
+            field_owner[n] = -1;
         end
         master_defaults();
         shadow_from_master();
@@ -2017,6 +2220,7 @@ module mud_tb;
             "saturation":   test_saturation();
             "extremes":     test_extremes();
             "snapshot":     test_snapshot();
+            "pairing":      test_pairing();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -2032,8 +2236,11 @@ module mud_tb;
 
     // WATCHDOG
     initial begin
+        string name;
         real limit_us;
         limit_us = 4000.0;
+        if ($value$plusargs("test=%s", name) && name == "pairing")
+            limit_us = 8000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
         fail("watchdog");
