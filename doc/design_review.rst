@@ -111,10 +111,10 @@ the fix, and its state in the current tree.
        matrix and fields of different slots but equal tags are combined, and
        back-pressure keeps them one slot apart.
      - serious
-     - A carrier-slot number (modulo 16) on both input streams. On a
-       mismatch only the older item is discarded, and the newer one waits
-       for its partner.
-     - bench runs core_reset and mf_framing
+     - A carrier-slot number (modulo 256) on both input streams. On a
+       mismatch only the older item is discarded, and a newer field waits
+       for its partner unless the field behind it is older.
+     - bench runs core_reset, mf_faults and pairing
    * - S3
      - An asynchronous reset assertion drops corr_ready mid-cycle while the
        estimator may still sample it high, and changes soft_valid and

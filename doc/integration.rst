@@ -79,13 +79,13 @@ westernmost pin on the notch's south edge.
      - placed
    * - west
      - met3
-     - mf_ready, mf_valid, mf_last, mf_field, mf_carrier[0:3], mf_slot[0:3],
-       mf_data[0:47] (60 pins)
+     - mf_ready, mf_valid, mf_last, mf_field, mf_carrier[0:3], mf_slot[0:7],
+       mf_data[0:47] (64 pins)
      - centred on the channel between mf_buffer0 and mf_buffer1
    * - west
      - met3
-     - corr_ready, corr_valid, corr_last, corr_carrier[0:3], corr_slot[0:3],
-       corr_data[0:47] (59 pins)
+     - corr_ready, corr_valid, corr_last, corr_carrier[0:3], corr_slot[0:7],
+       corr_data[0:47] (63 pins)
      - centred on the channel between sm_buffer0 and sm_buffer1
    * - south
      - met2

@@ -20,13 +20,13 @@ corr_valid         in     1      clk       correlation beat valid
 corr_data          in     48     clk       two complex values
 corr_last          in     1      clk       last beat of a carrier-slot
 corr_carrier       in     4      clk       carrier tag
-corr_slot          in     4      clk       carrier-slot number, modulo 16
+corr_slot          in     8      clk       carrier-slot number, modulo 256
 corr_ready         out    1      clk       beat accepted when valid and ready
 mf_valid           in     1      clk       matched-filter beat valid
 mf_data            in     48     clk       two complex values
 mf_last            in     1      clk       last beat of a data field
 mf_carrier         in     4      clk       carrier tag
-mf_slot            in     4      clk       carrier-slot number, modulo 16
+mf_slot            in     8      clk       carrier-slot number, modulo 256
 mf_field           in     1      clk       0 for data field 1, 1 for data field 2
 mf_ready           out    1      clk       beat accepted when valid and ready
 soft_valid         out    1      clk       soft beat valid
@@ -110,22 +110,46 @@ Pairing
 
 The sequencer factors the carrier-slots in arrival order. After factoring slot
 a, it takes the oldest field in the matched-filter buffers and compares its
-slot number b with a, modulo 16:
+slot number b with a. The difference ``d = (b - a) mod 256`` reads as the same
+slot at 0, as a newer field from 1 to 127 and as an older field from 128 to
+255.
 
-=========================  ==============================================================
-(b - a) mod 16             action
-=========================  ==============================================================
-0, same tag, right count   the field is substituted and detected as a field of slot a
-0, other tag or count      the field is discarded and counted, the next field is taken
-0, field already done      the field is discarded and counted, the next field is taken
-8 .. 15 (older)            the field is discarded and counted, the next field is taken
-1 .. 7 (newer)             slot a is finished, the field stays for a later slot
-=========================  ==============================================================
+=============================  ==========================================================
+oldest field                   action
+=============================  ==========================================================
+d = 0, same tag, right count   substituted and detected as a field of slot a
+d = 0, same tag, wrong count   discarded, counted as an mf framing error and a lost field
+d = 0, other tag               discarded and counted as a lost field
+d = 0, field already done      discarded and counted as a lost field
+older                          discarded and counted as a lost field
+newer                          decided by the field behind it (below)
+=============================  ==========================================================
+
+The beat count and K are checked only for a field of slot a with the same tag,
+before the done flag. Every other discarded field counts as a lost field only.
+
+A newer field is judged by the next field to arrive behind it, which the
+sequencer waits for. A field never follows a field of a later carrier-slot
+unless the earlier one is broken, so:
+
+=============================  ==========================================================
+field behind it                action
+=============================  ==========================================================
+d = 0                          the newer field is discarded and counted as a lost field,
+                               and the field behind it is taken as the oldest
+older                          the field behind it is discarded and counted as a lost
+                               field
+newer                          slot a is finished, and both fields stay for later slots
+=============================  ==========================================================
 
 Slot a is also finished once both of its fields are done. A slot finished with
-no field done is counted as a discarded slot. Nothing is waited for except the
-next item of a stream, so after a lost or broken item, or a core reset in
-mid-traffic, the streams come back in step within one carrier-slot.
+no field done is counted as a lost slot. Slot numbers may skip values, and a
+skipped number counts as a carrier-slot lost on both streams.
+
+Nothing is waited for except the next item of a stream. After a lost or broken
+item, a gap in either stream or a core reset in mid-traffic, the streams come
+back in step within one carrier-slot, as long as the two streams are fewer than
+128 carrier-slots apart and the slot numbers skip fewer than 128 values.
 
 Soft output
 -----------

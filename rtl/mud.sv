@@ -13,7 +13,7 @@ module mud #(
     input  logic [47:0] corr_data,
     input  logic        corr_last,
     input  logic [3:0]  corr_carrier,
-    input  logic [3:0]  corr_slot,
+    input  logic [7:0]  corr_slot,
     output logic        corr_ready,
 
     // MATCHED-FILTER STREAM
@@ -21,7 +21,7 @@ module mud #(
     input  logic [47:0] mf_data,
     input  logic        mf_last,
     input  logic [3:0]  mf_carrier,
-    input  logic [3:0]  mf_slot,
+    input  logic [7:0]  mf_slot,
     input  logic        mf_field,
     output logic        mf_ready,
 
@@ -139,12 +139,12 @@ module mud #(
     logic [23:0]      corr_write_data;
     logic [1:0]       corr_buffer_valid;
     logic [1:0][3:0]  corr_buffer_carrier;
-    logic [1:0][3:0]  corr_buffer_slot;
+    logic [1:0][7:0]  corr_buffer_slot;
     logic [1:0][3:0]  corr_buffer_codes_m1;
     logic             slot_valid;
     logic             slot_buffer;
     logic [3:0]       slot_carrier;
-    logic [3:0]       slot_number;
+    logic [7:0]       slot_number;
     logic [3:0]       slot_codes_m1;
     logic             slot_block_rows;
     logic [7:0]       slot_threshold;
@@ -193,7 +193,7 @@ module mud #(
     // MATCHED-FILTER RECEIVER
     logic             current_valid;
     logic [3:0]       current_carrier;
-    logic [3:0]       current_slot;
+    logic [7:0]       current_slot;
     logic [3:0]       current_codes_m1;
     logic             mf_write_enable;
     logic             mf_write_buffer;
@@ -202,12 +202,15 @@ module mud #(
     logic             field_valid;
     logic             field_buffer;
     logic [3:0]       field_carrier;
-    logic [3:0]       field_slot;
+    logic [7:0]       field_slot;
     logic             field_index;
     logic [3:0]       field_codes_m1;
     logic             field_count_ok;
     logic             field_take;
     logic             field_drop;
+    logic             next_valid;
+    logic [7:0]       next_slot;
+    logic             next_drop;
     logic [1:0]       buffer_release;
     logic             mf_error_event;
 
@@ -243,6 +246,9 @@ module mud #(
         .field_count_ok     (field_count_ok),
         .field_take         (field_take),
         .field_drop         (field_drop),
+        .next_valid         (next_valid),
+        .next_slot          (next_slot),
+        .next_drop          (next_drop),
         .buffer_release     (buffer_release),
         .error_event        (mf_error_event)
     );
@@ -293,6 +299,9 @@ module mud #(
         .field_count_ok        (field_count_ok),
         .field_take            (field_take),
         .field_drop            (field_drop),
+        .next_valid            (next_valid),
+        .next_slot             (next_slot),
+        .next_drop             (next_drop),
         .buffer_release        (buffer_release),
         .current_valid         (current_valid),
         .current_carrier       (current_carrier),

@@ -9,7 +9,7 @@ module mud_corr_rx (
     input  logic [47:0]       corr_data,
     input  logic              corr_last,
     input  logic [3:0]        corr_carrier,
-    input  logic [3:0]        corr_slot,
+    input  logic [7:0]        corr_slot,
     output logic              corr_ready,
 
     // SHADOW
@@ -29,14 +29,14 @@ module mud_corr_rx (
     // BUFFER CONTENTS
     output logic [1:0]        buffer_valid,     // slot held or being received
     output logic [1:0][3:0]   buffer_carrier,
-    output logic [1:0][3:0]   buffer_slot,
+    output logic [1:0][7:0]   buffer_slot,
     output logic [1:0][3:0]   buffer_codes_m1,
 
     // OLDEST SLOT
     output logic              slot_valid,
     output logic              slot_buffer,
     output logic [3:0]        slot_carrier,
-    output logic [3:0]        slot_number,
+    output logic [7:0]        slot_number,
     output logic [3:0]        slot_codes_m1,
     output logic              slot_block_rows,
     output logic [7:0]        slot_threshold,
@@ -53,7 +53,7 @@ module mud_corr_rx (
     logic [47:0] beat_data;
     logic        beat_last;
     logic [3:0]  beat_carrier;
-    logic [3:0]  beat_slot;
+    logic [7:0]  beat_slot;
     logic        beat;
 
     always_ff @(posedge clk or negedge port_rst_n) begin

@@ -11,7 +11,7 @@ module mud_mf_rx #(
     input  logic [47:0]                  mf_data,
     input  logic                         mf_last,
     input  logic [3:0]                   mf_carrier,
-    input  logic [3:0]                   mf_slot,
+    input  logic [7:0]                   mf_slot,
     input  logic                         mf_field,
     output logic                         mf_ready,
 
@@ -22,7 +22,7 @@ module mud_mf_rx #(
     // KNOWN CARRIER-SLOTS
     input  logic [CANDIDATES-1:0]        candidate_valid,
     input  logic [CANDIDATES-1:0][3:0]   candidate_carrier,
-    input  logic [CANDIDATES-1:0][3:0]   candidate_slot,
+    input  logic [CANDIDATES-1:0][7:0]   candidate_slot,
     input  logic [CANDIDATES-1:0][3:0]   candidate_codes_m1,
 
     // BUFFER WRITE
@@ -35,12 +35,18 @@ module mud_mf_rx #(
     output logic                         field_valid,
     output logic                         field_buffer,
     output logic [3:0]                   field_carrier,
-    output logic [3:0]                   field_slot,
+    output logic [7:0]                   field_slot,
     output logic                         field_index,
     output logic [3:0]                   field_codes_m1,
     output logic                         field_count_ok,
     input  logic                         field_take,
     input  logic                         field_drop,
+
+    // FIELD BEHIND IT
+    output logic                         next_valid,
+    output logic [7:0]                   next_slot,
+    input  logic                         next_drop,
+
     input  logic [1:0]                   buffer_release,
 
     output logic                         error_event
@@ -52,7 +58,7 @@ module mud_mf_rx #(
     logic [47:0] beat_data;
     logic        beat_last;
     logic [3:0]  beat_carrier;
-    logic [3:0]  beat_slot;
+    logic [7:0]  beat_slot;
     logic        beat_field;
     logic        beat;
 
@@ -92,7 +98,7 @@ module mud_mf_rx #(
     logic [23:0]     upper_data;
     logic            upper_last;
     logic [1:0][3:0] descriptor_carrier;
-    logic [1:0][3:0] descriptor_slot;
+    logic [1:0][7:0] descriptor_slot;
     logic [1:0]      descriptor_field;
     logic [1:0][3:0] descriptor_codes_m1;
     logic [1:0]      descriptor_count_ok;
@@ -198,10 +204,10 @@ module mud_mf_rx #(
                     full[b] <= 1'b1;
                     waiting[b] <= 1'b1;
                 end else begin
-                    if ((field_take || field_drop) && field_buffer == b[0]) begin
+                    if (((field_take || field_drop) && field_buffer == b[0]) || (next_drop && field_buffer != b[0])) begin
                         waiting[b] <= 1'b0;
                     end
-                    if ((field_drop && field_buffer == b[0]) || buffer_release[b]) begin
+                    if ((field_drop && field_buffer == b[0]) || (next_drop && field_buffer != b[0]) || buffer_release[b]) begin
                         full[b] <= 1'b0;
                     end
                 end
@@ -252,5 +258,7 @@ module mud_mf_rx #(
     assign field_index = descriptor_field[field_buffer];
     assign field_codes_m1 = descriptor_codes_m1[field_buffer];
     assign field_count_ok = descriptor_count_ok[field_buffer];
+    assign next_valid = &waiting;
+    assign next_slot = descriptor_slot[!field_buffer];
 
 endmodule

@@ -6,7 +6,7 @@ module mud_sequencer (
     // CARRIER-SLOTS
     input  logic             slot_valid,
     input  logic [3:0]       slot_carrier,
-    input  logic [3:0]       slot_number,
+    input  logic [7:0]       slot_number,
     input  logic [3:0]       slot_codes_m1,
     input  logic             slot_block_rows,
     input  logic [7:0]       slot_threshold,
@@ -18,18 +18,21 @@ module mud_sequencer (
     input  logic             field_valid,
     input  logic             field_buffer,
     input  logic [3:0]       field_carrier,
-    input  logic [3:0]       field_slot,
+    input  logic [7:0]       field_slot,
     input  logic             field_index,
     input  logic [3:0]       field_codes_m1,
     input  logic             field_count_ok,
     output logic             field_take,
     output logic             field_drop,
+    input  logic             next_valid,
+    input  logic [7:0]       next_slot,
+    output logic             next_drop,
     output logic [1:0]       buffer_release,
 
     // SLOT BEING PAIRED
     output logic             current_valid,
     output logic [3:0]       current_carrier,
-    output logic [3:0]       current_slot,
+    output logic [7:0]       current_slot,
     output logic [3:0]       current_codes_m1,
 
     // ENGINE JOBS
@@ -116,9 +119,16 @@ module mud_sequencer (
     end
 
     // PAIRING DECISION
-    logic [3:0] difference;
+    // Slot numbers count modulo 256, so a field up to 127 carrier-slots ahead of the slot reads as newer. A newer
+    // field finishes the slot only once the field behind it is known, because a field never follows one of a later
+    // slot unless the earlier one is broken.
+    logic [7:0] difference;
     logic       same_slot;
     logic       older_field;
+    logic       newer_field;
+    logic [7:0] next_difference;
+    logic       next_same;
+    logic       next_older;
     logic       same_carrier;
     logic       right_count;
     logic       pairing;
@@ -129,15 +139,20 @@ module mud_sequencer (
     logic       lost_slot;
 
     assign difference = field_slot - current_slot;
-    assign same_slot = difference == 4'd0;
-    assign older_field = difference[3];
+    assign same_slot = difference == 8'd0;
+    assign older_field = difference[7];
+    assign newer_field = !same_slot && !older_field;
+    assign next_difference = next_slot - current_slot;
+    assign next_same = next_difference == 8'd0;
+    assign next_older = next_difference[7];
     assign same_carrier = field_carrier == current_carrier;
     assign right_count = field_count_ok && field_codes_m1 == current_codes_m1;
     assign pairing = state == STATE_PAIR && field_valid;
 
     assign field_take = pairing && same_slot && same_carrier && right_count && !field_done[field_index];
-    assign field_drop = pairing && (older_field || (same_slot && !field_take));
-    assign slot_over = pairing && !same_slot && !older_field;
+    assign field_drop = pairing && (older_field || (same_slot && !field_take) || (newer_field && next_valid && next_same));
+    assign next_drop = pairing && newer_field && next_valid && next_older;
+    assign slot_over = pairing && newer_field && next_valid && !next_same && !next_older;
     assign count_error = field_drop && same_slot && same_carrier && !right_count;
 
     assign slot_start = state == STATE_IDLE && slot_valid && !half_busy[!current_half];
@@ -308,7 +323,7 @@ module mud_sequencer (
     mud_status_counter u_lost_fields (
         .clk    (clk),
         .rst_n  (rst_n),
-        .events ({1'b0, field_drop}),
+        .events ({1'b0, field_drop || next_drop}),
         .count  (status[3])
     );
 
