@@ -157,7 +157,11 @@ point and the farthest SRAM clock pin 2,759 um, against 3,973 um and
 3,461 um from the elbow of the south edge (floorplan notes, Clocking).
 
 The two clocks are asynchronous, and the chip needs no phase or frequency
-relation between them. Inside the block only three single-bit signals cross
+relation between them. Each clock may run at any frequency up to its rated
+one. ring_clk may stop outside a handshake. The core then keeps its shadow,
+and after a core reset the inputs stay closed until ring_clk runs again. clk
+may stop only while no item is in flight, and apply-pending then stays set
+until it runs. Inside the block only three single-bit signals cross
 between the domains, each through a two-flop synchronizer, and the multi-bit
 settings and status that go with them are held stable while the handshake is
 in flight (the specification, Clocks, resets and modes).
@@ -225,8 +229,8 @@ the specification (Clocks, resets and modes) refers to it. For the chip:
 
 * Each reset is synchronized in its own domain for both assertion and
   release, so it acts on clock edges and its clock must run while it is
-  asserted. 400 ns is eight ring_clk cycles, enough for both synchronizers and
-  one handshake at the slower clock.
+  asserted. Each reset is held for at least 400 ns and at least eight cycles
+  of the slower clock, enough for both synchronizers and one handshake.
 * After rst_n falls, corr_ready, mf_ready and soft_valid are low from the
   third rising edge of clk at the latest. After rst_n rises, the logic leaves
   reset within three clk cycles, and corr_ready and mf_ready rise once the
@@ -287,10 +291,14 @@ Function mode (sign-off configuration and constraints):
      - ring_clk
      - 0.0, 20.0
      - 0.0, 20.0
-   * - scan_en, scan_in[0:7] (in), scan_out[0:7] (out)
+   * - scan_in[0:7] (in), scan_out[0:7] (out)
      - clk
      - 0.0, 2.0
      - 0.0, 2.0
+   * - scan_en
+     - clk
+     - held at 0 in function mode, so its budget of 0.0, 2.0 is not timed
+     -
    * - scan_in[8] (in), scan_out[8] (out)
      - ring_clk
      - 0.0, 2.0

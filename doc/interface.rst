@@ -77,8 +77,8 @@ A data field carries ``22*K`` values in ``11*K`` beats, block by block
 only. mf_carrier, mf_slot and mf_field are constant over the field. The two
 fields of a carrier-slot carry the slot number of its correlation blocks.
 
-The receiver needs K to place the values in the buffer. It takes K from the
-carrier-slot with the same tag and slot number that is being received, is held
+The receiver needs K to place the values in the buffer. It takes K when the
+field's first beat is accepted, from the carrier-slot with the same tag and slot number that is being received, is held
 in a system-matrix buffer or is being paired, and otherwise from the codes
 register of the tag. A field whose K differs from its slot's is discarded at
 pairing like one with a wrong beat count.
@@ -94,7 +94,7 @@ these cases:
   mf_slot or mf_field inside a field;
 - corr_last comes before the beat count of the carrier-slot, or is missing on
   it;
-- a field runs past 176 beats without mf_last.
+- the 176th beat of a field does not carry mf_last.
 
 Beats are taken at the normal rate while a receiver discards, so the source is
 never held up. A discarded carrier-slot or field counts one framing error,
@@ -183,10 +183,12 @@ byte    content
 ======  ============================================
 
 Every node passes every byte on, two ring_clk cycles later, with the hop count
-decremented by one (modulo 256). The node that receives hop count 0 is
+decremented by one (modulo 256). A byte that the node samples on one rising
+edge of ring_clk is on ring_out_data from the next rising edge, so the next
+node samples it two edges later. The node that receives hop count 0 is
 addressed. At the third byte it writes the data into the register, or for a read
 replaces the data byte with the register's value. A frame of fewer than three
-bytes changes nothing, and bytes after the third are passed on unchanged.
+bytes changes no register, and bytes after the third are passed on unchanged.
 Between frames ring_out_data repeats ring_in_data two cycles later. The node
 passes frames on during a ring reset, and a write takes effect only if its
 third byte arrives after the registers have left reset.
@@ -216,8 +218,9 @@ address    name          bits    default  function
 Unused bits and addresses read as 0 and ignore writes. The status counters at
 0x18 .. 0x1D count in the core, saturate at 255 and are cleared by a core
 reset. The ring shows the values copied at the last handshake with the core.
-The core's copy follows the counters while no request is raised and is frozen
-while the request is high.
+The core's copy follows the counters while no request is raised and the core is
+out of reset. It is frozen while the request is high, and a core reset keeps it
+frozen until the reset is released, because the ring may still be copying it.
 
 Apply and the shadow copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +242,10 @@ four-phase handshake:
 The core requests after every core reset and whenever it sees apply-pending.
 corr_ready and mf_ready stay low until the first shadow load after a core reset
 is done. A carrier-slot uses the shadow as it was when its first corr beat was
-accepted, so an apply never changes a slot in flight.
+accepted, so an apply never changes a slot in flight. A carrier-slot whose
+first corr beat is accepted more than sixteen ring_clk cycles and sixteen clk
+cycles after the third byte of an apply write uses the new settings. The bound
+covers one handshake that is still in flight when the write arrives.
 
 Resets
 ------
@@ -257,14 +263,17 @@ ring_rst_n 400 ns         returns the ring registers to their defaults and clear
 ========== ============== =============================================================
 
 Both resets are asserted and released through synchronizers in their own
-domain, so they act on clock edges. 400 ns is eight ring_clk cycles, enough for
-both synchronizers and one handshake at the slower clock. A core reset first
+domain, so they act on clock edges. Each reset is held for at least 400 ns and
+at least eight cycles of the slower clock, enough for both synchronizers and
+one handshake. A core reset first
 lowers corr_ready, mf_ready and soft_valid on one clk edge and resets the logic
 behind them on the next, so that no transfer is taken or offered by logic in
 reset. corr_ready, mf_ready and soft_valid are low from the third rising edge of
-clk after rst_n falls at the latest. After rst_n rises the logic leaves reset within three clk cycles, and the
-inputs open once the shadow is loaded. test_mode holds both internal resets
-inactive.
+clk after rst_n falls at the latest. After rst_n rises the logic leaves reset
+within three clk cycles, and after ring_rst_n rises the ring registers leave
+reset within three ring_clk cycles. The inputs open once the shadow is loaded,
+at most eight ring_clk cycles and eight clk cycles after the later of the two
+releases. test_mode holds both internal resets inactive.
 
 Requests that meet
 ------------------

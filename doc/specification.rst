@@ -374,18 +374,38 @@ MAC array total                        7,558            9,000
 K-best, 44 blocks, P = 2 / P = 3       6,732 / 7,392    7,600
 =====================================  ===============  ========
 
-The MAC array sets the carrier-slot period. The testbench measures the period
-that the RTL reaches (``FIGURE slot_cycles``).
+The MAC array sets the carrier-slot period at LANES = 4. The testbench
+measures the period that the RTL reaches (``FIGURE slot_cycles`` of the bench
+run workload). At other lane counts the period was measured with the same run
+on the RTL built with LANES set to 5 and 6. A slot of 675 us holds 55,296
+cycles.
+
+=====  ================  ===============  ===========  =================
+LANES  MAC array, ideal  K-best, P = 3    slot_cycles  carriers per slot
+=====  ================  ===============  ===========  =================
+4      7,558             7,392            8,693        6
+5      8,388             7,392            9,114        6
+6      6,017             7,392            7,761        7
+=====  ================  ===============  ===========  =================
+
+At LANES = 5 the 16 codes do not divide among the lanes, so the busiest lane
+carries more than at four lanes, and the MAC array still sets a longer period.
+At LANES = 6 the K-best search, not the MAC array, sets the period.
 
 Accuracy
 ~~~~~~~~
 
 ``model/check_float.py`` compares the fixed-point factor and whitening with a
 floating-point block Cholesky of the whole 22-block system, without truncation
-of the pairs, over 300 random channels (spreading factor 16, four-tap channel,
-chip noise sigma 0.3). Channels whose system matrix has an eigenvalue below
-0.05 are left out of the error bounds, because rounding is amplified without
-limit there. The check fails when a bound is exceeded.
+of the pairs, over 300 random channels. Two channels in three carry 16 codes,
+and the rest carry 1 to 15. Each code has its own four-tap Rayleigh channel
+with mean tap powers 1, a, a/3 and a/9, with a log-uniform from 10^-3.5 to
+10^-1. It also has a random Walsh code of length 16 with random ±1 scrambling
+and a j^n chip rotation, and a log-normal power spread of 2 dB. The system
+matrix is scaled to a mean R0 diagonal of 0.6, and the chip noise sigma is
+0.3. The symbol error rates are taken over all channels, and the other bounds
+over those with no eigenvalue below 0.05, because rounding is amplified
+without limit there. The check fails when a bound is exceeded.
 
 =======================================  ===============  ==========
 measure                                  measured         bound
@@ -434,12 +454,17 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands in this repository (LANES = 4, with the lane
-register stages). The physical runs 19 to 50 in the run table were made from
-this RTL, and the results of the first sign-off run on a routed GDS (run 49)
-call for no RTL change: the misses are in the clock tree, the routing and the
-ECO stage, not in the logic. The corr receiver change was tried twice on this
-RTL (runs 24 and 26) and placed worse both times, so it is not part of the
-frozen RTL.
+register stages). The results of the first sign-off run on a routed GDS (run
+49) called for no RTL change: the misses were in the clock tree, the routing
+and the ECO stage, not in the logic. The corr receiver change was tried twice
+(runs 24 and 26) and placed worse both times, so it is not part of the frozen
+RTL.
+
+Two changes came after the freeze, each for a bench run that failed: the
+pairing rule with 8-bit slot numbers (interface specification, Pairing) and a
+status snapshot that holds through a core reset (interface specification,
+Registers). Runs 19 to 101 were made from the RTL before them, and run 102 is
+the first layout with them.
 
 At the frozen netlist:
 
