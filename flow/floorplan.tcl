@@ -9,7 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join $root flow scan_replace.tcl]
 
 # OUTLINE
-# The L is sized so that standard cells and macros fill the target share of its core area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,15 +22,11 @@ foreach inst [$block getInsts] {
 }
 set margin_x [expr {$core_margin_sites * 0.46}]
 set margin_y [expr {$core_margin_rows * 2.72}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# Core of the L with die height h and width 1.5 h: (1.5 h - 2 mx)(h - 2 my) - 0.375 h^2 = core_target.
-set a 1.125
-set b [expr {-(3.0 * $margin_y + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_x1 [expr {round($aspect_ratio * $height / 0.92) * 0.92}]
-set die_y1 [expr {round($height / 5.44) * 5.44}]
+# The outline was frozen with the RTL, when the L of 45% utilization measured 3,790.40 by 2,529.60 um. A
+# later netlist keeps it, so the die stays within the specification's area.
+set die_x1 3790.40
+set die_y1 2529.60
 set die_notch_x [expr {$die_x1 / 2.0}]
 set die_notch_y [expr {$die_y1 / 2.0}]
 set core_x0 $margin_x

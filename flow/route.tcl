@@ -104,14 +104,15 @@ if {$step eq "global"} {
     global_route -allow_congestion
     puts "clock nets: [llength $clock_nets] routed again on their own"
 
-    # NETS ACROSS AN SRAM
+    # NETS ACROSS AN SRAM OR INTO THE NOTCH
     source [file join $root flow routed_faults.tcl]
-    # No guide may cross an SRAM: a net that the overflow rounds took across one is routed again on its own.
+    # No guide may cross an SRAM or enter the notch: a net that the overflow rounds took there is routed again
+    # on its own.
     set across [nets_across_macros $block]
     set still_across [route_nets_again $block $across $report_dir/grt_across_congestion.rpt]
-    puts "nets across an SRAM: [llength $across] routed again, [llength $still_across] still across: $still_across"
+    puts "nets across an SRAM or into the notch: [llength $across] routed again, [llength $still_across] still across: $still_across"
     if {[llength $still_across] > 0} {
-        error "route: nets with guides across an SRAM after global routing: $still_across"
+        error "route: nets with guides across an SRAM or into the notch after global routing: $still_across"
     }
 
     set trunk_rule [$block findNonDefaultRule clock_trunk]

@@ -52,6 +52,9 @@ proc router_report_nets {path} {
 # A guide on met1 to met4 that enters more than 5 um into an SRAM that the net has no pin on. An SRAM
 # obstructs met1 to met4, and the detailed router runs such a net's wire straight over it. Guides to an
 # SRAM's own pins reach into it.
+# A guide on any layer that enters more than 5 um into the notch, the die's northeast quarter, which lies
+# outside the die: the overflow rounds took 56 of run 97's ECO-stage nets there, and the detailed router
+# left them with violations at the notch edge.
 proc macro_instances {block} {
     set macros {}
     foreach inst [$block getInsts] {
@@ -68,15 +71,21 @@ proc crosses_macro {net} {
         set ::routed_faults_macros [macro_instances $block]
     }
     set inset [expr {5 * [$block getDbUnitsPerMicron]}]
+    set die [$block getDieArea]
+    set notch_x [expr {([$die xMin] + [$die xMax]) / 2 + $inset}]
+    set notch_y [expr {([$die yMin] + [$die yMax]) / 2 + $inset}]
     set own {}
     foreach iterm [$net getITerms] {
         lappend own [[$iterm getInst] getName]
     }
     foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+            return 1
+        }
         if {[[$guide getLayer] getRoutingLevel] > 4} {
             continue
         }
-        set box [$guide getBox]
         foreach inst $::routed_faults_macros {
             if {[$inst getName] in $own} {
                 continue
@@ -91,7 +100,7 @@ proc crosses_macro {net} {
     return 0
 }
 
-# Signal and clock nets with a guide across an SRAM.
+# Signal and clock nets with a guide across an SRAM or into the notch.
 proc nets_across_macros {block} {
     set names {}
     foreach net [$block getNets] {
