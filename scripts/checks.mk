@@ -17,9 +17,9 @@ check-rules: $(CHECK_DB)
 	@mkdir -p $(CHECKS_DIR)
 	MUD_RULES_DB=$(CHECK_DB) $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(CHECKS_DIR)/check_rules.log | grep -v -E $(OPENROAD_NOISE)
 
-# The case adds a trunk clock net without the clock rule, with a met2 wire away from its pins and a met3
-# wire 0.4 um from another net, moves an inverter against a padded flop and draws a wire on a reserved
-# met4 track. Each of the three must be reported.
+# The case adds a trunk clock net without the clock rule, with a met2 wire away from its pins, a met3
+# wire 0.4 um from another net, and two via pads and a patch on met3 0.35 um from other nets, moves an
+# inverter against a padded flop and draws a wire on a reserved met4 track. Each of them must be reported.
 check-rules-bad: $(CHECK_DB)
 	@mkdir -p $(CHECKS_DIR)
 	MUD_RULES_DB=$(CHECK_DB) $(OPENROAD) tests/cases/rules_bad.tcl > $(CHECKS_DIR)/rules_bad.log 2>&1 || { tail -20 $(CHECKS_DIR)/rules_bad.log; false; }
@@ -27,11 +27,16 @@ check-rules-bad: $(CHECK_DB)
 	    echo "check_rules accepted the bad case"; false; \
 	fi
 	grep -E '^(RULE|FAIL)' $(CHECKS_DIR)/check_rules_bad.log
+	missed=0; \
 	for pattern in '^rule 1 rule: rules_bad_trunk has no non-default rule' '^rule 1 layer: rules_bad_trunk: met2 ' \
-	        '^rule 1 spacing: rules_bad_trunk: met3 .* from rules_bad_neighbour$$' '^rule 2 abutment: .*sdfxtp.* and .*inv_1\) .* 0\.000 um apart' \
-	        '^rule 3 wire: rules_bad_track '; do \
-	    grep -q -E "$$pattern" $(CHECKS_DIR)/rules/rules_bad.txt || { echo "check_rules missed: $$pattern"; exit 1; }; \
-	done
+	        '^rule 1 spacing: rules_bad_trunk: met3 .* from rules_bad_neighbour$$' \
+	        '^rule 1 spacing: rules_bad_trunk: met3 via pad .* is 0\.350 um from rules_bad_pad_neighbour$$' \
+	        '^rule 1 spacing: rules_bad_trunk: met3 via pad .* is 0\.350 um from rules_bad_generated_neighbour$$' \
+	        '^rule 1 spacing: rules_bad_trunk: met3 patch .* is 0\.350 um from rules_bad_patch_neighbour$$' \
+	        '^rule 2 abutment: .*sdfxtp.* and .*inv_1\) .* 0\.000 um apart' '^rule 3 wire: rules_bad_track '; do \
+	    grep -q -E "$$pattern" $(CHECKS_DIR)/rules/rules_bad.txt || { echo "check_rules missed: $$pattern"; missed=1; }; \
+	done; \
+	exit $$missed
 
 # One session for each corner and mode. The func session of a corner extracts the routed tree and keeps
 # the SPEF for its shift session.
