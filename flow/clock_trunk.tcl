@@ -57,9 +57,9 @@ proc clock_network {block ports} {
 }
 
 # WIRE SHAPES
-# Every routed shape of a net as {layer x0 y0 x1 y1 ?via?}, with vias split into their layers. The wire
-# is decoded by hand because the path iterator of this OpenROAD build crashes on routed nets. Patches
-# (RECT) are left out, since their offsets are not readable from Tcl. They sit at the net's own vias.
+# Every routed shape of a net as {layer x0 y0 x1 y1 kind}, kind being wire, via (each of a via's boxes, on
+# its cut layer and on both metal layers) or patch. The wire is decoded by hand because the path iterator
+# of this OpenROAD build crashes on routed nets.
 proc via_shapes {via x y} {
     set shapes {}
     foreach box [$via getBoxes] {
@@ -99,7 +99,7 @@ proc wire_shapes {net} {
                     set half [expr {$width / 2}]
                     lassign $previous px py
                     lappend shapes [list [$layer getName] [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
-                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
+                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}] wire]
                 }
                 set previous [list $x $y]
             } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
@@ -107,6 +107,14 @@ proc wire_shapes {net} {
                 lassign $previous x y
                 lappend shapes {*}[via_shapes $via $x $y]
                 set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            } $odb::dbWireDecoder_RECT {
+                # The decoder's rectangle is not readable from Tcl: its four offsets from the last point follow
+                # the opcode.
+                set index [$decoder getJunctionId]
+                lassign [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}] dx0 dy0 dx1 dy1
+                lassign $previous x y
+                lappend shapes [list [[$decoder getLayer] getName] [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                    [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}] patch]
             }
     }
     return $shapes
@@ -115,8 +123,9 @@ proc wire_shapes {net} {
 # TRUNK HALOS
 # The detailed router keeps only a layer's own spacing from a FIXED wire, whatever the wire's rule: in run 97,
 # 375 shapes of other nets stood 0.37 to 0.55 um from the fixed trunk's met3 and met4 shapes. Once the trunk
-# is fixed, obstructions cover its met3 and met4 shapes, wider on each side by the rule's spacing less the
-# layer's own, so that every later route keeps off. The finish stage removes them before the views.
+# is fixed, obstructions cover its met3 and met4 shapes (wires, via pads and patches), wider on each side by
+# the rule's spacing less the layer's own, so that every later route keeps off. The finish stage removes
+# them before the views.
 proc wire_is_fixed {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {

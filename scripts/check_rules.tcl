@@ -59,7 +59,7 @@ proc special_shapes {net} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
-                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] strap]
                 continue
             }
             set via [$box getTechVia]
@@ -70,6 +70,15 @@ proc special_shapes {net} {
         }
     }
     return $shapes
+}
+
+# A shape's kind as a departure names it: a via's box is a pad on a metal layer and a cut on a cut layer.
+proc shape_text {layer kind box} {
+    global tech
+    if {$kind eq "via"} {
+        set kind [expr {[[$tech findLayer $layer] getType] eq "CUT" ? "cut" : "via pad"}]
+    }
+    return "$layer $kind [box_text $box]"
 }
 
 set shown 8
@@ -137,8 +146,8 @@ foreach port $clock_ports {
 }
 lassign [clock_network $block $clock_ports] clock_nets trunk_nets
 
-# Wires on met1 and met2, and the vias below via3, serve pin access only: each such shape must lie within
-# pin_reach of a pin of its own net. Everything else is on met3 and met4.
+# Shapes on met1 and met2, and the vias below via3, serve pin access only: each such shape (wire, via or
+# patch) must lie within pin_reach of a pin of its own net. Everything else is on met3, via3 and met4.
 set pin_reach [expr {round(2.0 * $dbu)}]
 set trunk_layers {met3 met4}
 set near_pin_layers {li1 mcon met1 via met2 via2}
@@ -181,10 +190,11 @@ foreach net $trunk_nets {
     foreach shape [wire_shapes $net] {
         lassign $shape layer x0 y0 x1 y1 kind
         set box [list $x0 $y0 $x1 $y1]
-        if {$layer in $trunk_layers || $layer eq "via3"} {
-            if {$layer in $trunk_layers && $kind ne "via"} {
-                lappend trunk_boxes [list $net $layer $box]
-            }
+        if {$layer in $trunk_layers} {
+            lappend trunk_boxes [list $net $layer $box $kind]
+            continue
+        }
+        if {$layer eq "via3"} {
             continue
         }
         set near 0
@@ -197,18 +207,19 @@ foreach net $trunk_nets {
             }
         }
         if {!$near} {
-            lappend departures [list layer "$name: $layer [box_text $box]"]
+            lappend departures [list layer "$name: [shape_text $layer $kind $box]"]
         }
     }
 }
 
-# Spacing of trunk wires to every other shape on their layer: other nets' wires and vias, straps, block
-# pins and macro shapes. Trunk wires are binned by location so that each shape meets only its neighbours.
+# Spacing of every met3 and met4 shape of a trunk net (wires, via pads and patches) to every other shape
+# on its layer: other nets' wires, vias and patches, straps, block pins and macro shapes. The trunk shapes
+# are binned by location so that each other shape meets only its neighbours.
 set bin [expr {10 * $dbu}]
 set bins {}
 set index 0
 foreach trunk $trunk_boxes {
-    lassign $trunk net layer box
+    lassign $trunk net layer box kind
     set reach [dict get $required_spacing $layer]
     lassign $box x0 y0 x1 y1
     for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
@@ -237,13 +248,13 @@ proc check_spacing {owner label layer box} {
                     continue
                 }
                 dict set seen $index 1
-                lassign [lindex $trunk_boxes $index] net trunk_layer trunk_box
+                lassign [lindex $trunk_boxes $index] net trunk_layer trunk_box trunk_kind
                 if {$net eq $owner} {
                     continue
                 }
                 set distance [gap $trunk_box $box]
                 if {$distance < [dict get $required_spacing $layer]} {
-                    dict set close $index,$box [list $net $layer $trunk_box $label $distance]
+                    dict set close $index,$box [list $net $layer $trunk_box $trunk_kind $label $distance]
                 }
             }
         }
@@ -303,10 +314,8 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
         set shapes [special_shapes $net]
-        set what strap
     } else {
         set shapes [wire_shapes $net]
-        set what wire
     }
     foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1 kind
@@ -316,7 +325,7 @@ foreach net [$block getNets] {
         set box [list $x0 $y0 $x1 $y1]
         check_spacing $net $name $layer $box
         if {$layer eq "met4"} {
-            check_tracks $name [expr {$kind eq "via" ? "via" : $what}] $box
+            check_tracks $name $kind $box
         }
     }
 }
@@ -374,11 +383,15 @@ foreach inst [$block getInsts] {
 }
 
 dict for {key entry} $close {
-    lassign $entry net layer trunk_box label distance
-    lappend departures [list spacing "[$net getName]: $layer [box_text $trunk_box] is [um $distance] um from $label"]
+    lassign $entry net layer trunk_box trunk_kind label distance
+    lappend departures [list spacing "[$net getName]: [shape_text $layer $trunk_kind $trunk_box] is [um $distance] um from $label"]
 }
-report_rule "1 clock routing" $departures \
-    "[dict size $clock_nets] clock nets, [llength $trunk_nets] above the leaf buffers, [llength $trunk_boxes] trunk wires on met3 and met4"
+set kinds {wire 0 via 0 patch 0}
+foreach trunk $trunk_boxes {
+    dict incr kinds [lindex $trunk 3]
+}
+report_rule "1 clock routing" $departures [format "%d clock nets, %d above the leaf buffers, %d wires, %d via pads and %d patches of theirs on met3 and met4" \
+    [dict size $clock_nets] [llength $trunk_nets] [dict get $kinds wire] [dict get $kinds via] [dict get $kinds patch]]
 
 # RULE 2: PADDING
 # A padded master has padding_pin_count or more signal pins in the cell LEF. Its neighbours count when

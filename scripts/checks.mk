@@ -29,7 +29,7 @@ check-rules-bad: $(CHECK_DB)
 	grep -E '^(RULE|FAIL)' $(CHECKS_DIR)/check_rules_bad.log
 	missed=0; \
 	for pattern in '^rule 1 rule: rules_bad_trunk has no non-default rule' '^rule 1 layer: rules_bad_trunk: met2 ' \
-	        '^rule 1 spacing: rules_bad_trunk: met3 .* from rules_bad_neighbour$$' \
+	        '^rule 1 spacing: rules_bad_trunk: met3 wire .* is 0\.400 um from rules_bad_neighbour$$' \
 	        '^rule 1 spacing: rules_bad_trunk: met3 via pad .* is 0\.350 um from rules_bad_pad_neighbour$$' \
 	        '^rule 1 spacing: rules_bad_trunk: met3 via pad .* is 0\.350 um from rules_bad_generated_neighbour$$' \
 	        '^rule 1 spacing: rules_bad_trunk: met3 patch .* is 0\.350 um from rules_bad_patch_neighbour$$' \
