@@ -381,6 +381,26 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
         }
     }
 
+    set unrouted 0
+    foreach net $trunk_nets {
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    lassign [fix_trunk_nets $block $trunk_nets $drc_report] fixed left
+    puts [format "trunk_first: %d trunk nets, %d fixed, %d left to the full route (%s), %d without a wire" \
+        [llength $trunk_nets] [llength $fixed] [llength $left] [join $left { }] $unrouted]
+    return [llength $fixed]
+}
+
+# FIXING
+# A trunk net with a routed wire that is not fixed yet and that the router's report does not name is fixed
+# and gets its halos. The route stage does this after the trunk route and again after the full route. A net
+# that the trunk route left (run 97: clk_level0_194_net, six met3 spacing markers between its own via pads)
+# is routed by the full route with the others, at its rule's spacing except in the router's taper box round
+# each pin, and without halos. Fixed and covered once clean, it is kept by the ECO, patch and reroute
+# stages, which then route every other net 0.6 um off it. Returns the nets fixed and the names of those left.
+proc fix_trunk_nets {block trunk_nets drc_report} {
     set faulty {}
     set handle [open $drc_report r]
     foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
@@ -389,20 +409,19 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
         }
     }
     close $handle
-    set fixed 0
-    set unrouted 0
+    set fixed {}
     set left {}
     foreach net $trunk_nets {
-        if {[$net getWire] eq "NULL"} {
-            incr unrouted
-        } elseif {[dict exists $faulty [$net getName]]} {
+        if {[$net getWire] eq "NULL" || [wire_is_fixed $net]} {
+            continue
+        }
+        if {[dict exists $faulty [$net getName]]} {
             lappend left [$net getName]
         } else {
-            incr fixed [set_wire_type $net FIXED]
+            set_wire_type $net FIXED
+            lappend fixed $net
         }
     }
-    puts [format "trunk_first: %d trunk nets, %d fixed, %d left to the full route (%s), %d without a wire" \
-        [llength $trunk_nets] $fixed [llength $left] [join $left { }] $unrouted]
-    add_trunk_halos $block $trunk_nets
-    return $fixed
+    add_trunk_halos $block $fixed
+    return [list $fixed $left]
 }

@@ -151,6 +151,13 @@ if {$step eq "global"} {
     detailed_route {*}$route_args
     stage_done detailed_route
 
+    # TRUNK NETS LEFT BY THE TRUNK ROUTE
+    source [file join $root flow clock_trunk.tcl]
+    lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
+    lassign [fix_trunk_nets $block $trunk_nets $report_dir/route_drc.rpt] fixed left
+    puts [format "trunk_full: %d trunk nets fixed after the full route (%s), %d still named by the router (%s)" \
+        [llength $fixed] [join [lmap net $fixed {$net getName}] { }] [llength $left] [join $left { }]]
+
     # Antennas left after routing are repaired in the ECO stage, whose detailed route takes the diodes'
     # nets with its own changes: each round here would cost another full pass of the detailed router.
     set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]

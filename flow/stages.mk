@@ -55,7 +55,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
 	ROUTE_STEP=trunk $(OPENROAD) flow/route.tcl > $(LOG_DIR)/route_trunk.log 2>&1 || { tail -20 $(LOG_DIR)/route_trunk.log; false; }
 	@grep -E '^(STAGE|trunk_first:)' $(LOG_DIR)/route_trunk.log
 	ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || { tail -20 $(LOG_DIR)/route.log; false; }
-	@grep -E '^(STAGE|\[INFO DRT-0199\])' $(LOG_DIR)/route.log
+	@grep -E '^(STAGE|\[INFO DRT-0199\]|trunk_)' $(LOG_DIR)/route.log
 	@cat $(FLOW_BUILD)/reports/route_summary.txt
 
 # The repair, then the detailed route in a session of its own. A route session that stops on pins without
