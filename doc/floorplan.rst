@@ -362,10 +362,19 @@ routing layer, so that only via stacks come down to their pins
 the SRAM pins escape. Their wires are then marked fixed, and the full
 route and every later router pass keep them. The router keeps only a layer's
 own spacing from a fixed wire, so obstructions over the trunk's met3 and met4
-shapes, 0.3 um wider on each side, hold the other nets at 0.6 um until the
-finish stage removes them. A trunk net whose own route still has a violation
-is left to the full route, which may take it below met3. A later stage that
-moves a trunk net's pins routes that net again like any other.
+shapes (wires, via pads and the router's patches), 0.3 um wider on each side,
+hold the other nets at 0.6 um until the finish stage removes them. A trunk net
+whose own route still has a violation is left to the full route, which may
+take it below met3. Once that route no longer names it, it is fixed and
+covered in the same way. A later stage that moves a trunk net's pins routes
+that net again like any other.
+
+``scripts/check_rules.tcl`` measures every met3 and met4 shape of a trunk net
+(wires, via pads and patches) against every other shape on its layer: other
+nets' wires, vias and patches, straps, ports and SRAM shapes. It also requires
+every trunk net to carry a rule of at least 0.6 um spacing on met3 and met4,
+every shape of the net below met3 to lie within 2 um of one of its pins, and
+no shape above met4.
 
 Rule 2, padding. Every cell master with five or more signal pins (scan flops,
 full adders, 4:1 muxes and the larger AOI and OAI gates) gets one site of
