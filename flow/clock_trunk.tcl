@@ -57,9 +57,9 @@ proc clock_network {block ports} {
 }
 
 # WIRE SHAPES
-# Every routed shape of a net as {layer x0 y0 x1 y1 ?via?}, with vias split into their layers. The wire
-# is decoded by hand because the path iterator of this OpenROAD build crashes on routed nets. Patches
-# (RECT) are left out, since their offsets are not readable from Tcl. They sit at the net's own vias.
+# Every routed shape of a net as {layer x0 y0 x1 y1 kind}, kind being wire, via (each of a via's boxes, on
+# its cut layer and on both metal layers) or patch. The wire is decoded by hand because the path iterator
+# of this OpenROAD build crashes on routed nets.
 proc via_shapes {via x y} {
     set shapes {}
     foreach box [$via getBoxes] {
@@ -99,7 +99,7 @@ proc wire_shapes {net} {
                     set half [expr {$width / 2}]
                     lassign $previous px py
                     lappend shapes [list [$layer getName] [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
-                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
+                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}] wire]
                 }
                 set previous [list $x $y]
             } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
@@ -107,6 +107,14 @@ proc wire_shapes {net} {
                 lassign $previous x y
                 lappend shapes {*}[via_shapes $via $x $y]
                 set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+            } $odb::dbWireDecoder_RECT {
+                # The decoder's rectangle is not readable from Tcl: its four offsets from the last point follow
+                # the opcode.
+                set index [$decoder getJunctionId]
+                lassign [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}] dx0 dy0 dx1 dy1
+                lassign $previous x y
+                lappend shapes [list [[$decoder getLayer] getName] [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                    [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}] patch]
             }
     }
     return $shapes
@@ -115,8 +123,9 @@ proc wire_shapes {net} {
 # TRUNK HALOS
 # The detailed router keeps only a layer's own spacing from a FIXED wire, whatever the wire's rule: in run 97,
 # 375 shapes of other nets stood 0.37 to 0.55 um from the fixed trunk's met3 and met4 shapes. Once the trunk
-# is fixed, obstructions cover its met3 and met4 shapes, wider on each side by the rule's spacing less the
-# layer's own, so that every later route keeps off. The finish stage removes them before the views.
+# is fixed, obstructions cover its met3 and met4 shapes (wires, via pads and patches), wider on each side by
+# the rule's spacing less the layer's own, so that every later route keeps off. The finish stage removes
+# them before the views.
 proc wire_is_fixed {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -372,6 +381,26 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
         }
     }
 
+    set unrouted 0
+    foreach net $trunk_nets {
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    lassign [fix_trunk_nets $block $trunk_nets $drc_report] fixed left
+    puts [format "trunk_first: %d trunk nets, %d fixed, %d left to the full route (%s), %d without a wire" \
+        [llength $trunk_nets] [llength $fixed] [llength $left] [join $left { }] $unrouted]
+    return [llength $fixed]
+}
+
+# FIXING
+# A trunk net with a routed wire that is not fixed yet and that the router's report does not name is fixed
+# and gets its halos. The route stage does this after the trunk route and again after the full route. A net
+# that the trunk route left (run 97: clk_level0_194_net, six met3 spacing markers between its own via pads)
+# is routed by the full route with the others, at its rule's spacing except in the router's taper box round
+# each pin, and without halos. Fixed and covered once clean, it is kept by the ECO, patch and reroute
+# stages, which then route every other net 0.6 um off it. Returns the nets fixed and the names of those left.
+proc fix_trunk_nets {block trunk_nets drc_report} {
     set faulty {}
     set handle [open $drc_report r]
     foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
@@ -380,20 +409,19 @@ proc route_trunk_first {block trunk_nets iterations drc_report} {
         }
     }
     close $handle
-    set fixed 0
-    set unrouted 0
+    set fixed {}
     set left {}
     foreach net $trunk_nets {
-        if {[$net getWire] eq "NULL"} {
-            incr unrouted
-        } elseif {[dict exists $faulty [$net getName]]} {
+        if {[$net getWire] eq "NULL" || [wire_is_fixed $net]} {
+            continue
+        }
+        if {[dict exists $faulty [$net getName]]} {
             lappend left [$net getName]
         } else {
-            incr fixed [set_wire_type $net FIXED]
+            set_wire_type $net FIXED
+            lappend fixed $net
         }
     }
-    puts [format "trunk_first: %d trunk nets, %d fixed, %d left to the full route (%s), %d without a wire" \
-        [llength $trunk_nets] $fixed [llength $left] [join $left { }] $unrouted]
-    add_trunk_halos $block $trunk_nets
-    return $fixed
+    add_trunk_halos $block $fixed
+    return [list $fixed $left]
 }
