@@ -74,7 +74,7 @@
       "+test=ring +seed=9",
       "+test=saturation +seed=10",
       "+test=extremes +seed=11",
-      "+test=snapshot +seed=13"
+      "+test=pairing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

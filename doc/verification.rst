@@ -40,7 +40,12 @@ Runs
    * - resets
      - each reset alone and both together in mid-traffic from a random state,
        the ring reset swept over the handshake, an access in the first cycle
-       after each reset
+       after each reset, then the snapshot sweep (``+test=snapshot`` runs it
+       alone): a core reset of the minimum length swept in 3.7 ns steps over
+       the status copy of an apply handshake, at four phases of ring_clk
+       against clk, with five status counters above 0. A status read during
+       the reset returns the counts of the handshake before, and all six read
+       0 after the handshake that follows the release
    * - ring
      - register defaults, reads and writes, forwarding with the hop count,
        short and long frames, test_mode holding the resets inactive
@@ -49,12 +54,17 @@ Runs
    * - extremes
      - codes whose diagonals reach every rsqrt range, saturated child
        distances and metrics, an LLR scale of 0 and a clip of 0
-   * - snapshot
-     - a core reset of the minimum length swept in 3.7 ns steps over the
-       status copy of an apply handshake, at four phases of ring_clk against
-       clk, with five status counters above 0. A status read during the reset
-       returns the counts of the handshake before, and all six read 0 after
-       the handshake that follows the release
+   * - pairing
+     - two-code carrier-slots on tags 0 to 5 in turn with consecutive slot
+       numbers, both streams at 90% of the block's rate as measured at the
+       start of the run, soft_ready high. Three disturbances, each from a
+       fresh count of slots: a field of tag 7 that is 3 to 7 slots ahead in
+       front of the fields of slot 14, 8 to 12 slots sent without fields and
+       followed by 24 clean slots, and a lost second field of slot 3 followed
+       by slot numbers that step by 8 to 15. Besides the model, the run
+       matches the detected fields to the fields sent and requires both fields
+       of every clean slot after the disturbance but one. The slot numbers wrap
+       twice
 
 The outputs are checked in every cycle: while soft_valid is low the soft outputs
 keep the last beat, after a core reset they are 0, and between frames the ring

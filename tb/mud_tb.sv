@@ -58,7 +58,7 @@ module mud_tb;
     localparam int MAX_ITEMS = 2048;
 
     // SLOT NUMBERS
-    localparam int SLOT_BITS = 4;
+    localparam int SLOT_BITS = 8;
     localparam int SLOT_COUNT = 1 << SLOT_BITS;
 
     // PORTS
@@ -774,7 +774,22 @@ module mud_tb;
                 void'(model_fields.pop_front());
                 count_event(LOST_FIELDS);
             end else begin
-                pair_finish();
+                // a newer field: the field behind it decides
+                field_t behind;
+                int behind_distance;
+                if (model_fields.size() < 2)
+                    return;
+                behind = model_fields[1];
+                behind_distance = slot_distance(behind.slot, pair_slot.slot);
+                if (behind_distance == 0) begin
+                    void'(model_fields.pop_front());
+                    count_event(LOST_FIELDS);
+                end else if (behind_distance >= SLOT_COUNT / 2) begin
+                    model_fields.delete(1);
+                    count_event(LOST_FIELDS);
+                end else begin
+                    pair_finish();
+                end
             end
         end
     endfunction
@@ -1969,7 +1984,11 @@ module mud_tb;
         set_codes(5, K1);
         set_codes(9, K16_CONV);
         set_globals(K1);
-        apply_wait();
+
+        // a core reset first, so that counts left by the test before it in the same run do not matter
+        core_reset(1'b0);
+        while (core_in_reset || waiting_open)
+            @(posedge clk);
 
         for (int phase = 0; phase < SNAPSHOT_PHASES; phase++) begin
             real lag;
@@ -2215,7 +2234,10 @@ module mud_tb;
             "mf_faults":    test_mf_faults();
             "core_reset":   test_core_reset();
             "apply":        test_apply();
-            "resets":       test_resets();
+            "resets": begin
+                test_resets();
+                test_snapshot();
+            end
             "ring":         test_ring();
             "saturation":   test_saturation();
             "extremes":     test_extremes();
@@ -2239,7 +2261,7 @@ module mud_tb;
         string name;
         real limit_us;
         limit_us = 4000.0;
-        if ($value$plusargs("test=%s", name) && name == "pairing")
+        if ($value$plusargs("test=%s", name) && (name == "pairing" || name == "resets"))
             limit_us = 8000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
