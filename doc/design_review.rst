@@ -112,8 +112,9 @@ the fix, and its state in the current tree.
        back-pressure keeps them one slot apart.
      - serious
      - A carrier-slot number (modulo 256) on both input streams. On a
-       mismatch only the older item is discarded, and a newer field waits
-       for its partner unless the field behind it is older.
+       mismatch an older field is discarded. A newer field stays for a later
+       slot when the field behind it is newer too, and is discarded when the
+       field behind it belongs to the slot being paired.
      - bench runs core_reset, mf_faults and pairing
    * - S3
      - An asynchronous reset assertion drops corr_ready mid-cycle while the

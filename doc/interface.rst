@@ -143,8 +143,9 @@ newer                          slot a is finished, and both fields stay for late
 =============================  ==========================================================
 
 Slot a is also finished once both of its fields are done. A slot finished with
-no field done is counted as a lost slot. Slot numbers may skip values, and a
-skipped number counts as a carrier-slot lost on both streams.
+no field done is counted as a lost slot. Slot numbers may skip values. A
+skipped number counts as a carrier-slot lost on both streams, which no status
+counter sees.
 
 Nothing is waited for except the next item of a stream. After a lost or broken
 item, a gap in either stream or a core reset in mid-traffic, the streams come
