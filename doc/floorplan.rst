@@ -238,6 +238,17 @@ the port::
   count against the twelve rounds of swaps. Leaf drivers keep their size,
   since the slew limit binds them. The constraints bound every pin's slew at
   0.75 ns, and no later repair resizes a clock net's driver.
+* Pads. A subtree that is still early by more than 0.48 ns (the 0.2 ns
+  target plus 0.28 ns) at its smallest cell, a leaf buffer or a clock gate
+  copy that is, gets a pad: a clkbuf_2 ahead of its input, beside it, on a
+  new trunk net under the trunk rule. A pad adds 0.16 to 0.26 ns at ss, so it
+  never makes its subtree later than the latest pin. On run 102's placement
+  the balance alone ended at a skew of 0.778 ns on the estimate, with the
+  earliest pins under a region tap at clkinv_2 beside its trunk inverter.
+  Pads on region taps and branch buffers took it to 0.612 ns, on leaf
+  buffers as well to 0.563 ns, and on clock gate copies as well to
+  0.479 ns. A target of 0.1 ns made the rounds undo swaps and add pads in
+  turn, and the latest pin rose.
 
 The earlier tree (runs 79 to 95) had a single root buffer driving five trunk
 buffers, each driving three more, and a repeater where a trunk wire passed

@@ -16,6 +16,8 @@ set clock_root_split 1                    ;# one root buffer at the pin for each
 set clock_balance_skew 0.2                ;# balance subtrees to this much below the latest clock pin, ns
 set clock_balance_rounds 12
 set clock_balance_slew 0.6                ;# no smaller cell where its output slew passes this, ns (the limit is 0.75)
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_2    ;# a stage added ahead of an early subtree at its smallest cell
+set clock_pad_delay 0.28                  ;# more than that stage's delay at ss (0.16 to 0.26 ns seen), so a pad never overshoots
 set clock_wire_cap 0.000185               ;# pF per um, as set_wire_rc -clock in flow/open.tcl
 set clock_pin_cap 0.002                   ;# a register clock pin or clock gate input, pF
 set clock_buffer_pin_cap 0.007            ;# clkbuf_16 input, pF
@@ -488,6 +490,25 @@ set clock_buffer_steps {
     {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
 }
 
+# A subtree that is still early at its smallest cell gets a pad: a buffer ahead of its input, beside it,
+# driving a new trunk net under the trunk rule. Returns the pad's name.
+proc clock_pad {node {pin_name A}} {
+    global clock_pad_buffer
+    set block [ord::get_db_block]
+    set inst [$block findInst $node]
+    set pin [$inst findITerm $pin_name]
+    set input [$pin getNet]
+    lassign [$inst getLocation] x y
+    set name clk_pad_[incr ::clock_pads]
+    set pad [clock_new_buffer $clock_pad_buffer $name $x $y $input]
+    set net [clock_new_net $name]
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    [$pad findITerm X] connect $net
+    $pin disconnect
+    $pin connect $net
+    return $name
+}
+
 # The next smaller cell of the same kind, buffer or inverter, or "" for the smallest.
 proc clock_smaller {master} {
     global clock_buffer_steps
@@ -534,7 +555,7 @@ proc clock_tree_nodes {port} {
 }
 
 proc clock_balance {port target_skew rounds} {
-    global clock_balance_slew
+    global clock_balance_slew clock_pad_delay
     lassign [clock_tree_nodes $port] roots tree
     set swaps {}
     set kept [dict create]
@@ -542,6 +563,7 @@ proc clock_balance {port target_skew rounds} {
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         # Latest arrival below each node, leaves first.
         array unset latest
+        array unset child_latest
         set order {}
         set pending $roots
         while {[llength $pending]} {
@@ -572,6 +594,7 @@ proc clock_balance {port target_skew rounds} {
                         }
                     }
                 }
+                set child_latest($child) $arrival
                 set value [expr {max($value, $arrival)}]
             }
             set latest($node) $value
@@ -607,6 +630,7 @@ proc clock_balance {port target_skew rounds} {
         set bound $top
         # Swap the highest early buffers.
         set swapped 0
+        set padded 0
         set pending $roots
         while {[llength $pending]} {
             set pending [lassign $pending node]
@@ -620,11 +644,12 @@ proc clock_balance {port target_skew rounds} {
             }
             # Leaf drivers keep their size: the clock-pin slew limit binds them. A cell of half the drive
             # gives about 1.7 times the output slew at the trunk's loads, so a buffer whose slew would pass
-            # clock_balance_slew keeps its cell, and the buffers below it are balanced instead.
-            if {$buffers_below > 0 && $latest($node) < $top - $target_skew && ![dict exists $kept $node]} {
+            # clock_balance_slew keeps its cell, and the buffers below it are balanced instead. A leaf driver,
+            # or a buffer at its smallest cell, that is early by more than a pad's delay gets a pad.
+            if {$latest($node) < $top - $target_skew && ![dict exists $kept $node]} {
                 set inst [[ord::get_db_block] findInst $node]
                 set master [[$inst getMaster] getName]
-                set smaller [clock_smaller $master]
+                set smaller [expr {$buffers_below > 0 ? [clock_smaller $master] : ""}]
                 set slew [get_property [get_pins $node/[[[clock_output $inst] getMTerm] getName]] slew_max]
                 if {$smaller ne "" && 1.8 * $slew > $clock_balance_slew} {
                     dict set kept $node 1
@@ -636,14 +661,39 @@ proc clock_balance {port target_skew rounds} {
                     incr swapped
                     continue
                 }
+                if {($buffers_below == 0 || [clock_smaller $master] eq "")
+                        && $latest($node) < $top - $target_skew - $clock_pad_delay} {
+                    set pad [clock_pad $node]
+                    set parent [[[[[ord::get_db_block] findInst $pad] findITerm A] getNet] getFirstOutput]
+                    set parent [expr {$parent eq "NULL" ? "NULL" : [$parent getInst]}]
+                    dict set tree $pad [list $node]
+                    if {$parent eq "NULL" || ![dict exists $tree [$parent getName]]} {
+                        set roots [lmap root $roots {if {$root eq $node} {set pad} else {set root}}]
+                    } else {
+                        set siblings [dict get $tree [$parent getName]]
+                        dict set tree [$parent getName] [lmap child $siblings {if {$child eq $node} {set pad} else {set child}}]
+                    }
+                    incr padded
+                    incr swapped
+                    continue
+                }
             }
             foreach child [dict get $tree $node] {
                 if {[dict exists $tree $child]} {
                     lappend pending $child
+                } elseif {[string match */CLK $child] && $child_latest($child) < $top - $target_skew - $clock_pad_delay
+                        && [clock_is_gate [[ord::get_db_block] findInst [file dirname $child]]]} {
+                    # An early clock gate copy gets its pad on CLK.
+                    set pad [clock_pad [file dirname $child] CLK]
+                    dict set tree $pad [list $child]
+                    dict set tree $node [lmap sibling [dict get $tree $node] {if {$sibling eq $child} {set pad} else {set sibling}}]
+                    incr padded
+                    incr swapped
                 }
             }
         }
-        puts [format "clock_balance: %s round %d, latest %.3f ns, %d buffers made smaller" $port $round $top $swapped]
+        puts [format "clock_balance: %s round %d, latest %.3f ns, %d buffers made smaller, %d pads" $port $round $top \
+            [expr {$swapped - $padded}] $padded]
         if {$swapped == 0} {
             break
         }
