@@ -114,16 +114,16 @@ slot number b with a. The difference ``d = (b - a) mod 256`` reads as the same
 slot at 0, as a newer field from 1 to 127 and as an older field from 128 to
 255.
 
-=============================  ==========================================================
-oldest field                   action
-=============================  ==========================================================
-d = 0, same tag, right count   substituted and detected as a field of slot a
-d = 0, same tag, wrong count   discarded, counted as an mf framing error and a lost field
-d = 0, other tag               discarded and counted as a lost field
-d = 0, field already done      discarded and counted as a lost field
-older                          discarded and counted as a lost field
-newer                          decided by the field behind it (below)
-=============================  ==========================================================
+==================================  ==========================================================
+oldest field                        action
+==================================  ==========================================================
+d = 0, same tag, right count and K  substituted and detected as a field of slot a
+d = 0, same tag, wrong count or K   discarded, counted as an mf framing error and a lost field
+d = 0, other tag                    discarded and counted as a lost field
+d = 0, field already done           discarded and counted as a lost field
+older                               discarded and counted as a lost field
+newer                               decided by the field behind it (below)
+==================================  ==========================================================
 
 The beat count and K are checked only for a field of slot a with the same tag,
 before the done flag. Every other discarded field counts as a lost field only.
