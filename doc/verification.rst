@@ -57,14 +57,17 @@ Runs
    * - pairing
      - two-code carrier-slots on tags 0 to 5 in turn with consecutive slot
        numbers, both streams at 90% of the block's rate as measured at the
-       start of the run, soft_ready high. Three disturbances, each from a
+       start of the run, soft_ready high. Four disturbances, each from a
        fresh count of slots: a field of tag 7 that is 3 to 7 slots ahead in
        front of the fields of slot 14, 8 to 12 slots sent without fields and
-       followed by 24 clean slots, and a lost second field of slot 3 followed
-       by slot numbers that step by 8 to 15. Besides the model, the run
+       followed by 24 clean slots, a lost second field of slot 3 followed by
+       slot numbers that step by 8 to 15, and a field of tag 7 that is 1 to 3
+       slots ahead followed by a stale field with the tag and number of slot
+       12, both in front of the fields of slot 14. Besides the model, the run
        matches the detected fields to the fields sent and requires both fields
-       of every clean slot after the disturbance but one. The slot numbers wrap
-       twice
+       of every clean slot after the disturbance but one. After the stale
+       field no slot may miss a field, because only the two extra fields are
+       discarded. The slot numbers wrap twice
 
 The outputs are checked in every cycle: while soft_valid is low the soft outputs
 keep the last beat, after a core reset they are 0, and between frames the ring

@@ -2050,6 +2050,7 @@ module mud_tb;
     localparam int CASE_EXTRA = 0;
     localparam int CASE_GAP = 1;
     localparam int CASE_JUMP = 2;
+    localparam int CASE_STALE = 3;
 
     longint pairing_base = 0;
     int     pairing_period = 0;
@@ -2108,7 +2109,9 @@ module mud_tb;
         int owner;
         int checked;
         int missed;
+        int allowed;
         pairing_base = cycle + 20;
+        allowed = 1;
         case (kind)
             CASE_EXTRA: begin
                 label = $sformatf("pairing: extra field %0d slots ahead", value);
@@ -2127,6 +2130,19 @@ module mud_tb;
                     void'(pairing_slot(index, 1'b0, 1'b0));
                 first = owner_count;
                 for (int index = 4 + value; index < 28 + value; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+            end
+            CASE_STALE: begin
+                // Both fields go ahead of slot 14's own, so slot 14 finds the extra field newer with the stale
+                // one older behind it. Only the two are dropped, and slot 14 must still get both fields.
+                label = $sformatf("pairing: extra field %0d slots ahead, then a stale field", value);
+                for (int index = 0; index < 14; index++)
+                    void'(pairing_slot(index, 1'b1, 1'b1));
+                pairing_field(-1, 7, (pairing_number + value) % SLOT_COUNT, 0, 14);
+                pairing_field(-1, 12 % 6, (pairing_number + SLOT_COUNT - 2) % SLOT_COUNT, 0, 14);  // tag and number of slot 12
+                first = owner_count;
+                allowed = 0;
+                for (int index = 14; index < 23; index++)
                     void'(pairing_slot(index, 1'b1, 1'b1));
             end
             default: begin
@@ -2154,9 +2170,9 @@ module mud_tb;
             end
         $display("%s: %0d of the %0d clean carrier-slots from the disturbance on have both fields detected",
                  label, checked - missed, checked);
-        if (missed > 1)
-            fail($sformatf("%s: %0d clean carrier-slots after the disturbance lack a detected field, at most one may",
-                           label, missed));
+        if (missed > allowed)
+            fail($sformatf("%s: %0d clean carrier-slots after the disturbance lack a detected field, at most %0d may",
+                           label, missed, allowed));
     endtask
 
     task automatic test_pairing();
@@ -2182,7 +2198,7 @@ module mud_tb;
         $display("pairing: the block takes %0d cycles per carrier-slot of two codes, the streams send one every %0d",
                  block_cycles, pairing_period);
 
-        cases = "ABC";
+        cases = "ABCD";
         void'($value$plusargs("pairing_cases=%s", cases));
         for (int n = 0; n < cases.len(); n++)
             case (cases[n])
@@ -2192,6 +2208,8 @@ module mud_tb;
                          pairing_case(CASE_GAP, gap);
                 "C": for (int step = 8; step <= 15; step++)
                          pairing_case(CASE_JUMP, step);
+                "D": for (int ahead = 1; ahead <= 3; ahead++)
+                         pairing_case(CASE_STALE, ahead);
                 default: fail($sformatf("pairing: unknown case %c", cases[n]));
             endcase
         drain("pairing");
