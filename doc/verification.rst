@@ -76,38 +76,34 @@ output repeats its input two cycles later.
 Results of the function checks
 ------------------------------
 
-``signoff run signoff/mud.toml --only bench,coverage,mutants`` passes. The
-eleven runs take 12 s together. Coverage is 99.6% of lines (1893 of 1900) and
-99.1% of branches (769 of 776). The benches catch 28 of the 30 drawn mutants
-and 16 of the 20 in control logic. One more mutant in each draw is proved to
-change no output, and one in the full draw is set aside.
+``signoff run signoff/mud.toml --only bench,coverage,mutants`` passes at
+1fdf998. The twelve runs take 16 s together. Coverage is 99.6% of lines (1893
+of 1900) and 99.1% of branches (769 of 776). The benches catch 28 of the 30
+drawn mutants and 17 of the 20 in control logic. One more mutant in each draw
+is proved to change no output, and one in the full draw is set aside.
 
-The six survivors change no port, and the bench sees the block at its ports
+The five survivors change no port, and the bench sees the block at its ports
 only, because the sign-off allows a bench no reference inside the block. We
 leave them for these reasons:
 
 - The K-best gate enable stuck at 1 (12), the job-accept term of the MAC lane
-  gate enable stuck at 1 (103), and the test enable of the engine's root gate
+  gate enable stuck at 1 (104), and the test enable of the engine's root gate
   inverted (21), which opens that gate in functional mode. Each only lets a
   gated clock run while its unit is idle. Every register on those clocks then
   holds or samples data that is used only under a valid bit that is low, so
   only power changes.
-- ``pending`` of MAC lane 2 left without reset (101). After a reset the next
+- ``pending`` of MAC lane 2 left without reset (102). After a reset the next
   job is always a factoring. The stale result is either replaced by the lane's
   first result of that job or fires before it, and the lane then writes it
   first to its own bank, where the slot overwrites it or never reads it.
-- The sequencer's bank half left without reset (104). Both halves are free
+- The sequencer's bank half left without reset (105). Both halves are free
   after a reset and are interchangeable, and every word that the search reads is
   first written by the same slot's factoring.
-- The IDLE term of the engine's ``exceeded`` flag (110). The term is redundant,
-  because a factoring job enters IDLE only on the drained B_DRAIN edge, where
-  ``next_pass`` clears the flag as well, and no diagonal result arrives while
-  the engine is idle.
 
 Before leaving them we tried a denser reset sweep, 40 core resets spread over
 the factoring, substitution and detection of a 16-code slot, each followed by a
-slot of 15, 8, 16 or 2 codes. All six mutants passed it, so it was not added to
-the runs.
+slot of 15, 8, 16 or 2 codes. All six mutants of the draw at that time passed it,
+so it was not added to the runs.
 
 Own checks
 ----------
