@@ -85,7 +85,10 @@ if {$step eq "global"} {
     # The SRAM inputs carry a gate area in the run-time LEF only, so the diodes cover their nets too.
     # Every net still over the ratio after detailed routing costs another full pass of the detailed router
     # (after a repair of 968 nets, the first pass left 34,392 violations, run 44), so the margin is wide here.
-    repair_antennas $diode_master -iterations 5 -ratio_margin 30
+    # The repair routes the nets that it changes again, and without -allow_congestion it keeps routing them while
+    # any overflow is left: 40 minutes into its first iteration after a global route that ended at 312 overflow
+    # (run 102), it was still routing.
+    repair_antennas $diode_master -iterations 5 -ratio_margin 30 -allow_congestion
     # The diodes are placed beside the gates they protect without regard to the rule padding (run 37:
     # a diode against a padded register failed check_placement), so they are legalized again.
     global_route -start_incremental -allow_congestion -congestion_iterations 3
