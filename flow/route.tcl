@@ -93,7 +93,8 @@ if {$step eq "global"} {
     # a diode against a padded register failed check_placement), so they are legalized again.
     global_route -start_incremental -allow_congestion -congestion_iterations 3
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations 3 \
+        -congestion_report_file $report_dir/grt_congestion_antennas.rpt
     check_placement -verbose
     global_connect
 
