@@ -1220,18 +1220,20 @@ module mud_tb;
             @(posedge clk);
     endtask
 
-    task automatic drain(string label, int limit = 200000);
+    // With fields_only set, the wait ends once the fields are sent and the detections that the model expects
+    // are out, while slots whose fields all went may still wait for a field.
+    task automatic drain(string label, int limit = 200000, bit fields_only = 1'b0);
         longint start;
         int quiet;
+        bit busy;
         start = cycle;
         quiet = 0;
         while (quiet < 300) begin
             @(posedge clk);
-            if (corr_pending.size() > 0 || mf_pending.size() > 0 || corr_busy || mf_busy
-                || expected.size() > 0 || pair_active || model_slots.size() > 0 || soft_valid)
-                quiet = 0;
-            else
-                quiet++;
+            busy = mf_pending.size() > 0 || mf_busy || expected.size() > 0 || soft_valid;
+            if (!fields_only)
+                busy = busy || corr_pending.size() > 0 || corr_busy || pair_active || model_slots.size() > 0;
+            quiet = busy ? 0 : quiet + 1;
             if (cycle - start > limit) begin
                 fail($sformatf("%s: not drained after %0d cycles (%0d fields due, %0d slots waiting)",
                                label, limit, expected.size(), model_slots.size()));
@@ -2081,26 +2083,6 @@ module mud_tb;
         return owner;
     endfunction
 
-    // Waits until the fields are sent and the detections that the model expects are out. Slots whose
-    // fields all went may still wait for a field.
-    task automatic pairing_settle(string label);
-        longint start;
-        int quiet;
-        start = cycle;
-        quiet = 0;
-        while (quiet < 300) begin
-            @(posedge clk);
-            if (mf_pending.size() > 0 || mf_busy || expected.size() > 0 || soft_valid)
-                quiet = 0;
-            else
-                quiet++;
-            if (cycle - start > 60000) begin
-                fail($sformatf("%s: %0d fields to send and %0d detections due after 60000 cycles",
-                               label, mf_pending.size() + mf_busy, expected.size()));
-                return;
-            end
-        end
-    endtask
 
     task automatic pairing_case(int kind, int value);
         string label;
@@ -2157,7 +2139,7 @@ module mud_tb;
             end
         endcase
         last = owner_count;
-        pairing_settle(label);
+        drain(label, 60000, 1'b1);
 
         // the promise itself, from the detected fields alone
         checked = 0;
