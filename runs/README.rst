@@ -1031,3 +1031,33 @@ flow unless a later row carries it.
      -
      - 4
      - 018-inverter-pair-and-trunk-session.rst
+   * - 102
+     - first layout of the RTL with the pairing and snapshot changes (8ee5261, 813687f), from an empty build folder, frozen outline (89210f2): placed; tree stage without pads (skew 0.778 ns, estimate) and its global route (135 overflow) stopped; tree stage again at c481050 with pads: clk 2.745 to 3.225 ns, skew 0.479 ns (estimate, ss); global route 312 overflow, antenna repair and its incremental route stopped on it until c1f33a5 and 1910dc7; route stage clean, 415 of 415 trunk nets fixed; check_clocks at ss 2.384 to 3.339 ns, skew 0.955 ns (FAIL; tt, ff PASS); check_rules rule 1 6 departures (pad via pads at 0.590 um), rules 2 and 3 PASS; stopped in the ECO stage
+     - -2.665 (route stage); -0.13 (placed); -0.20 (tree stage)
+     - -369.47
+     - -0.078
+     - 312
+     - 0
+     -
+     - placement 25, tree stage 18, global route 28, route 65
+     - 019-new-rtl-and-clock-pads.rst
+   * - 103
+     - (copy) global placement at density 0.33, routability-driven, on run 102's floorplan: placed WNS -0.64 ns, TNS -178.52 ns; stopped at the tree stage; not taken
+     - -0.64 (placed)
+     - -178.52
+     -
+     -
+     -
+     -
+     - gpl 9, place 18
+     - 019-new-rtl-and-clock-pads.rst
+   * - 104
+     - tree stage trials with pads on run 102's placement: skew 0.669, 0.612, 0.563 and 0.479 ns (estimate, ss) as pads reach smallest cells, leaf buffers and gate copies; a target of 0.1 ns stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8 to 10 each
+     - 019-new-rtl-and-clock-pads.rst

@@ -9,70 +9,78 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 97's route stage (flow at e548868): cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 102's route stage (flow at 1910dc7): cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** No final database of the current flow exists,
-and the last full sign-off is still run 77, on run 76's GDS with the stock
-tree (SIGNOFF OPEN, only size open, which the corrected limits now pass at
-125,895 cells against 252,000). The clean rebuild of the current flow (run
-97, records 017 and 018) has run through its ECO stage. Its results so far:
+**Status: not signed off.** The RTL changed after the freeze for two bench
+runs that failed: the pairing rule now uses 8-bit slot numbers and judges a
+newer field by the field behind it, and the status snapshot holds through a
+core reset (interface specification, Pairing and Registers). Every layout
+figure is therefore open again. Run 102 is the first layout of this RTL, from
+an empty build folder (record 019), and has reached the route stage. The
+last full sign-off is still run 77, on the earlier RTL with the stock tree.
 
-- **Clock tree: insertion delay met, skew missed at ss.** The trunk cells
-  and region taps are now an inverter pair (clkinv_16), and the balance keeps
-  every output under 0.6 ns of slew. The tree stage's estimate reads clk at
-  2.699 to 3.127 ns with a skew of 0.428 ns. Routed and extracted (route
-  stage), clk reads 2.446 to 3.260 ns at ss, so the latest pin is 0.24 ns
-  under 3.5 ns, but the skew is 0.814 ns against 0.6 ns. tt (0.426 ns) and
-  ff (0.283 ns) pass. Only 16 pins arrive more than 0.6 ns early, all under
-  one east arm. The spread comes from the cells that the balance made small,
-  whose delays stray up to 0.16 ns from the estimate. Open.
-- **Rule 1: three departures left, rules 2 and 3 met.** The route stage
-  routes the 305 trunk nets first, in a session of their own, fixes them,
-  and covers them with obstructions 0.3 um wider on each side, so that the
-  other nets keep 0.6 um off them. On the route stage's database at 05fc1e5,
-  check_rules finds 3 departures of rule 1 (met2 shapes of the one trunk net
-  that the trunk route left to the full route) and none of rules 2 and 3.
-  Without the obstructions there were 375 spacing departures. That route
-  ended with 15 router markers under an SRAM's pins, where a trunk wire ran
-  along the SRAM's edge. The trunk route now keeps 4 um off the SRAMs; not
-  yet routed in full.
-- **Setup: -8.32 ns after the detailed route, from detoured nets.** The
-  global route detours 953 nets, and the 30 longest detours (6.5 to 9.8 mm
-  of guides for pins 0.16 to 0.66 mm apart) all lie at the notch's inner
-  corner, where the logic column meets the notch. The ECO stage's repair
-  reaches -1.17 and -1.02 ns on those parasitics (two runs). The cause of the
-  corner's congestion is open.
-- **ECO stage: a pin without access, taken up in a second session.** The
-  ECO stage's repair reaches -1.02 ns of setup (hold +0.035 ns). Its detailed
-  route stopped on a pin without an access point (DRT-1231). It now routes in
-  a session of its own, and the next session takes the named pins' nets up
-  again: in run 97 the second session routed past that point and ended at
-  119 router violations after 24 passes, 56 of them on nets that the global
-  route had taken into the notch. The patch stage, which mends such leftovers,
-  stopped on the router report's parser, which now reads that report; it has
-  not run.
-- **Time of `make signoff`:** synthesis to placement about 52 min, tree
-  stage 24 min, global route 29 min, route stage 67 to 74 min (trunk 8, full
-  route 53 to 67), ECO stage 47 min: about 4 hours to the patch stage. The
-  patch, reroute, finish, sign-off and view stages of the current flow have
-  not run, so the 5-hour budget is not shown (record 014).
+- **Pairing and the snapshot: mended and tested.** The bench run pairing
+  covers a broken field numbered ahead, 8 to 12 carrier-slots without fields,
+  slot numbers that jump by 8 to 15, and a stale field behind a newer one.
+  Besides the model's checks it counts the clean carrier-slots detected after
+  each disturbance. On the RTL before the change it detected 2 to 6 of 9
+  clean carrier-slots in the first case and none in the next two. The bench
+  run resets sweeps a core reset over the ring's status copy, and failed 150
+  of 320 resets before the snapshot change. All twelve bench runs pass, with
+  coverage at 99.6% of lines and 17 of 20 control mutants caught.
+- **Outline: frozen.** The floorplan sized the L from the netlist, and the
+  changed netlist (126,472 cells) widened the die to 3,792.24 um, over the
+  specification's area. It now keeps the frozen 3,790.40 x 2,529.60 um, at
+  45.00% utilization.
+- **Clock tree: pads in the balance.** The balance now adds a clkbuf_2 pad
+  ahead of a subtree, leaf buffer or clock gate copy that is still early at
+  its smallest cell. On run 102's placement the tree stage's estimate went
+  from a skew of 0.778 ns to 0.479 ns (clk 2.745 to 3.225 ns at ss, 106
+  pads). Run 97's routed skew at ss was 0.814 ns, 0.39 ns over its estimate,
+  so the routed figure is what counts. Routed and extracted (run 102's route
+  stage, check_clocks), clk reads 2.384 to 3.339 ns at ss, a skew of 0.955 ns
+  against 0.6 ns (FAIL); tt (0.565 ns) and ff (0.383 ns) pass, and the
+  insertion delay is under 3.5 ns at every corner. The earliest pins lie under
+  the long east arm to bank 3 at the notch's south edge, the latest under the
+  K-best's gate copies at the south edge. Open.
+- **Rule 1: the check now measures via pads and patches.** check_rules
+  measures every met3 and met4 shape of a trunk net, with its vias' landing
+  pads and the router's patches, and its bad case fails on a pad and a patch
+  at single spacing. The halos over the fixed trunk cover pads and patches
+  too, and a trunk net that the trunk route leaves is fixed and covered after
+  the full route. On run 102's route stage the trunk route fixed all 415
+  trunk nets. check_rules finds 6 departures of rule 1 (FAIL): three pads
+  whose met3 via pads stand 0.590 um from those of the cell they feed, against
+  0.6 um. Rules 2 and 3 pass.
+- **Global route: 312 overflow left.** Run 102's global route ended its 50
+  rounds at 312 overflow, where run 97's had ended at none. The antenna
+  repair and its incremental route had never met overflow and stopped on it.
+  Both now allow congestion. No net has a guide across an SRAM or into the
+  notch; a net with a guide in the notch is now routed again as one across an
+  SRAM is.
+- **Setup:** -0.13 ns placed, -0.20 ns after the tree stage (TNS -1.06 ns)
+  and -0.18 ns at the global route (placement estimate), -2.665 ns (TNS
+  -369.5 ns) and hold -0.078 ns after the detailed route, which ended clean
+  after its passes. The ECO stage's repair was running at the end.
+- **Time of `make signoff` on this machine:** synthesis to placement 25 min,
+  tree stage 18 min, global route 28 min, route stage 65 min (trunk 3, detailed 59). The later
+  stages of the current flow have not run, so the 5-hour budget is not shown.
 
 Other items:
 
-- Setup -0.25 ns (TNS -0.52 ns) after run 97's tree stage, -8.32 to -8.39 ns
-  after its route stage, -1.02 ns on its ECO stage's repair estimate.
 - Scan: check_scan passes on run 82's global placement (9 chains, 13,969
   flops). The check on a final database is open.
 - Hand-off views (`make views`): LEF abstract, Liberty models per corner,
-  netlists, SPEF, SDC and pin table, with a check of the LEF's reserved met4
-  tracks and of the models' port timing against the flat block. Both checks
-  fail on their bad cases. On run 76's final database the LEF passes and the
-  ss model misses corr_ready's clock-to-output by 21.0 ps against 20 ps. Not
-  run on the current flow.
+  each written in a session of its own, netlists, SPEF, SDC and pin table,
+  with a check of the LEF's reserved met4 tracks and of the models' port
+  timing against the flat block. Both checks fail on their bad cases. On run
+  76's final database the LEF passes and the ss model misses corr_ready's
+  clock-to-output by 21.0 ps against 20 ps. Not run on the current flow.
 - CI runs the flow through global placement, beside the function checks:
-  17 to 28.7 minutes on this machine with flow runs beside it (16.8 minutes
-  at aad3d94).
-- RTL freeze is declared (below).
+  12.4 minutes on a clean clone at c481050, 26.3 minutes at aebf262 with a
+  detailed route beside it.
+- The LANES = 5 and 6 builds were measured with the bench run workload for
+  the specification's cycle budget (9,114 and 7,761 cycles).
 
 Every open item is listed in `signoff/pending`.
 
@@ -91,25 +99,25 @@ the current flow until it reaches sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload |
+| carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload at aebf262 |
 | core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.053 ns (run 70: -0.098 ns) | run 77 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
-| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.19 ns, TNS -1.69 ns (run 82); -0.32 ns with routed wire load (run 35) | runs 35, 82 |
+| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.13 ns, TNS -1.14 ns (run 102); -0.19 ns, TNS -1.69 ns (run 82, earlier RTL) | runs 82, 102 |
 | hold, func mode (all corners) | >= 0 | +0.016 ns | run 77 |
 | hold, shift mode | >= 0 | met at every corner | run 77 |
-| utilization over the L core | 45% | 44.96% | runs 19, 35 |
-| synthesized cells | 252,000 (twice the planned 126,000) | 125,895 | run 19 |
+| utilization over the L core | 45% | 45.00% (44.96% for the earlier RTL) | run 102 |
+| synthesized cells | 252,000 (twice the planned 126,000) | 126,472 (125,895 for the earlier RTL, run 19) | run 102 |
 | die area, bounding box | 9,588,196 um² at most | 9,588,196 um² | frozen outline |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97 (own check) |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.955 / 2.384 to 3.339 ns on run 102's route stage (skew missed; tt 0.565 ns and ff 0.383 ns pass); 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97 (own check) |
 | clock-pin slew (tt) | 150 ps | 142.84 ps with the stock tree; open for the current tree (run 81's 147 ps left out the tree's wire) | run 77 |
-| global route overflow | 0 | 0, and no guide across an SRAM | runs 80, 84, 86 |
+| global route overflow | 0 | 312 after 50 rounds (missed), no guide across an SRAM or into the notch; 0 in runs 80 to 97 on the earlier RTL | run 102 |
 | pin slew (ss) | 0.75 ns | 0 pins over (run 75: 2 pins, 0.7836 ns) | run 77 |
 | detailed route violations | 0 | 0 | run 76 |
 | antenna | 0 nets | 0 | run 77 |
 | static IR drop | 3% per rail | 0.085% on each rail | run 77 |
-| manufacturability rules | 0 departures | run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
+| manufacturability rules | 0 departures | run 102 (route stage, pads and patches measured): rule 1 6 (pad via pads at 0.590 um), rules 2 and 3 0 (missed); run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
 | scan shift through all chains | pass | pass, 9 chains, 13,969 flops, on run 82's global placement and on run 76's final database (stock tree); final database of the current flow open | runs 76, 82 (own check) |
-| bench, coverage, mutants | pass | pass | run 77 |
+| bench, coverage, mutants | pass | pass: 12 bench runs, 99.6% of lines, 28 of 30 mutants and 17 of 20 in control logic | CI at aebf262 |
 | sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
 | DRC, LVS (sign-off) | pass | pass | run 77 |
 | routing (sign-off) | pass | pass, 0 shorts | run 77 |
@@ -132,9 +140,13 @@ unit synthesized alone (run records, "First synthesis and the LANES decision"):
 
 The RTL is frozen as it stands here (LANES = 4, with the lane register
 stages); the specification (RTL freeze) gives the same figures. The results of
-run 49 call for no RTL change: its misses lie in the clock tree, the routing
+run 49 called for no RTL change: its misses lay in the clock tree, the routing
 and the ECO stage. The corr receiver change placed worse in runs 24 and 26 and
-is not in the frozen RTL.
+is not in the frozen RTL. Two changes came after the freeze, each for a bench
+run that failed: the pairing rule with 8-bit slot numbers and the status
+snapshot through a core reset. They add 577 cells (126,472 with the macros in
+run 102); the table below is of the netlist at the freeze, and the outline
+stays as frozen.
 
 | at the frozen netlist | value |
 |---|---|
