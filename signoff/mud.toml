@@ -58,7 +58,7 @@ reason = "the held settings are written on the ring_clk edge before acknowledge 
 [[crossing]]
 scheme = "qualified"
 from = ["status_snapshot"]
-reason = "the snapshot holds from the edge that raises request; the ring copies it on the strobe that follows the synchronized request"
+reason = "the snapshot holds from the edge that raises request, and through a core reset until its release; the ring copies it on the strobe that follows the synchronized request, within four ring_clk edges of request falling, inside the minimum reset length"
 
 [power]
 workload = "test=workload,seed=1"
