@@ -77,8 +77,19 @@ if {$step eq "global"} {
     # ECO stage repairs on the extracted parasitics of the routed database.
 
     # GLOBAL ROUTE
-    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+    # The overflow rounds detour nets through the crowded tiles, critical ones too. On run 102 the south edge
+    # under the K-best logic (x 1,200 to 1,500 um, y 100 to 300 um) held most of the overflow, and the route
+    # stage's worst path ran through a net of 318 um between its pins that was routed with 0.684 pF of wire
+    # (setup -2.665 ns). Given the 10% of nets with the worst slack first, the same tree database routed
+    # to a slack of -2.81 ns on the global route's parasitics, against -3.89 ns without (record 020).
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/grt_congestion.rpt -verbose \
+        -critical_nets_percentage 10
     write_db $build_dir/5_0_global_route.odb
+    # Slack on the global route's own parasitics, detours included, before any net is routed again.
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3 > $report_dir/grt_routed_slack.txt
+    report_tns -max -digits 3 >> $report_dir/grt_routed_slack.txt
+    report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -format end >> $report_dir/grt_routed_slack.txt
     stage_done global_route
 
     # ANTENNAS

@@ -49,6 +49,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sum
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl > $(LOG_DIR)/grt.log 2>&1 || { tail -20 $(LOG_DIR)/grt.log; false; }
 	@grep -E '^(STAGE|\[INFO GRT-0096\]|detoured nets|nets across)' $(LOG_DIR)/grt.log
 	@cat $(FLOW_BUILD)/reports/grt_summary.txt
+	@head -2 $(FLOW_BUILD)/reports/grt_routed_slack.txt
 
 # Two sessions: the trunk nets alone, then every net (flow/route.tcl, TRUNK FIRST).
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
