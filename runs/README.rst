@@ -1061,3 +1061,13 @@ flow unless a later row carries it.
      -
      - 8 to 10 each
      - 019-new-rtl-and-clock-pads.rst
+   * - 105
+     - global route trials on run 102's tree database, slack on the global route's parasitics: as run 102, 149 overflow, WNS -3.89 ns, TNS -437.52 ns; with the 10% most critical nets first (dff9472), 312 overflow, WNS -2.81 ns, TNS -397.09 ns; taken
+     - -2.81 (global route parasitics)
+     - -397.09
+     -
+     - 312
+     -
+     -
+     - 9 and 17 (global route 7.7 and 16.2)
+     - 020-route-stage-causes.rst

@@ -61,7 +61,21 @@ last full sign-off is still run 77, on the earlier RTL with the stock tree.
 - **Setup:** -0.13 ns placed, -0.20 ns after the tree stage (TNS -1.06 ns)
   and -0.18 ns at the global route (placement estimate), -2.665 ns (TNS
   -369.5 ns) and hold -0.078 ns after the detailed route, which ended clean
-  after its passes. The ECO stage's repair was running at the end.
+  after its passes. The ECO stage's repair reached -1.399 ns by sizing, and
+  hold +0.020 ns; its route did not finish. The loss after the global route
+  comes from detours (record 020): the place stage's repair buffers raise the
+  cell area under the K-best logic at the south edge from 35% to 52 to 65%,
+  the global route's overflow lies there, and the worst path's net of 318 um
+  between its pins carries 0.684 pF of wire. The global route now takes the
+  10% most critical nets first: on run 102's tree database that gave -2.81
+  ns on the global route's parasitics, against -3.89 ns without (run 105).
+  The stage now reports that slack too. No full run has used it yet.
+- **Causes of the other two misses (record 020), not mended yet.** The
+  clock estimate overrates the long east trunk nets (extracted 0.58 to 0.67
+  of the estimate, against 0.76 to 0.86 in the west), so the east arm comes
+  out 0.37 ns early. Rule 1's departures sit at clkbuf_2 nodes fed by pads:
+  that cell's A and X pins stand 0.92 um apart, which leaves 0.59 um between
+  two via pads.
 - **Time of `make signoff` on this machine:** synthesis to placement 25 min,
   tree stage 18 min, global route 28 min, route stage 65 min (trunk 3, detailed 59). The later
   stages of the current flow have not run, so the 5-hour budget is not shown.
