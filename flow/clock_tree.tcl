@@ -16,8 +16,11 @@ set clock_root_split 1                    ;# one root buffer at the pin for each
 set clock_balance_skew 0.2                ;# balance subtrees to this much below the latest clock pin, ns
 set clock_balance_rounds 12
 set clock_balance_slew 0.6                ;# no smaller cell where its output slew passes this, ns (the limit is 0.75)
-set clock_pad_buffer sky130_fd_sc_hd__clkbuf_2    ;# a stage added ahead of an early subtree at its smallest cell
-set clock_pad_delay 0.28                  ;# more than that stage's delay at ss (0.16 to 0.26 ns seen), so a pad never overshoots
+# A pad's input and output are both trunk nets. clkbuf_8 keeps its A pin (x 0.085 to 0.4 um) and X pin
+# (from 1.42 um) three met2 tracks apart, so their met3 via pads clear the trunk rule's double spacing;
+# clkbuf_2 pads, whose pins stand two tracks apart, left 0.59 um between them in run 102.
+set clock_pad_buffer sky130_fd_sc_hd__clkbuf_8    ;# a stage added ahead of an early subtree at its smallest cell
+set clock_pad_delay 0.32                  ;# more than that stage's delay at ss (0.16 to 0.28 ns in the library at a pad's light load), so a pad never overshoots
 set clock_wire_cap 0.000185               ;# pF per um, as set_wire_rc -clock in flow/open.tcl
 set clock_pin_cap 0.002                   ;# a register clock pin or clock gate input, pF
 set clock_buffer_pin_cap 0.007            ;# clkbuf_16 input, pF
@@ -485,8 +488,11 @@ proc clock_tree_report {} {
 # buffers whose whole subtree is earlier than the latest pin by more than the skew target for the next
 # smaller clock buffer, as far as the smaller cell still drives its load. The timer must hold
 # propagated clocks and parasitics; it is updated after each round.
+# A buffer of the tree has trunk nets on both pins. Buffers stop at clkbuf_8, whose pins stand three met2
+# tracks apart: at clkbuf_2 (and clkbuf_4, with the same input pin) the two pins' met3 via pads can stand
+# 0.59 um apart, under the trunk rule's 0.6 um (run 102).
 set clock_buffer_steps {
-    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
     {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
 }
 
@@ -499,7 +505,8 @@ proc clock_pad {node {pin_name A}} {
     set pin [$inst findITerm $pin_name]
     set input [$pin getNet]
     lassign [$inst getLocation] x y
-    set name clk_pad_[incr ::clock_pads]
+    # A later session numbers its pads on from the tree stage's.
+    while {[$block findInst [set name clk_pad_[incr ::clock_pads]]] ne "NULL"} {}
     set pad [clock_new_buffer $clock_pad_buffer $name $x $y $input]
     set net [clock_new_net $name]
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
@@ -546,7 +553,8 @@ proc clock_tree_nodes {port} {
                 }
                 dict set tree $name {}
                 lappend pending [[clock_output $inst] getNet]
-            } elseif {$parent ne ""} {
+            } elseif {$parent ne "" && ![string match sky130_fd_sc_hd__diode_* $master]} {
+                # Antenna diodes on a routed tree are no clock pins.
                 dict lappend tree $parent "$name/[[$iterm getMTerm] getName]"
             }
         }
@@ -554,8 +562,20 @@ proc clock_tree_nodes {port} {
     return [list $roots $tree]
 }
 
+# The tree stage balances on the placement estimate. The ECO stage balances again on the route stage's
+# extracted parasitics (clock_balance_routed 1), since the estimate's one capacitance per micron missed
+# the sparse east arm by up to 40% in run 102. There the timer is not updated from an estimate: nets keep
+# their extracted parasitics, and a pad's new net, which joins two abutting cells, has none.
+set clock_balance_routed 0
+
+proc clock_balance_update {} {
+    if {!$::clock_balance_routed} {
+        estimate_parasitics -placement
+    }
+}
+
 proc clock_balance {port target_skew rounds} {
-    global clock_balance_slew clock_pad_delay
+    global clock_balance_slew clock_pad_delay clock_balance_routed
     lassign [clock_tree_nodes $port] roots tree
     set swaps {}
     set kept [dict create]
@@ -616,7 +636,7 @@ proc clock_balance {port target_skew rounds} {
         set swaps {}
         if {$restored > 0} {
             puts [format "clock_balance: %s round %d, latest %.3f ns, %d buffers restored" $port $round $top $restored]
-            estimate_parasitics -placement
+            clock_balance_update
             # A round that only takes swaps back leaves the rounds of swaps their number, up to as many
             # rounds again.
             if {[incr restore_rounds] <= $rounds} {
@@ -697,7 +717,7 @@ proc clock_balance {port target_skew rounds} {
         if {$swapped == 0} {
             break
         }
-        estimate_parasitics -placement
+        clock_balance_update
     }
 }
 

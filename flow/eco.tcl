@@ -38,6 +38,25 @@ eco_note "[llength $detoured_names] detoured nets, kept"
 # REPAIR
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 
+# CLOCK BALANCE
+# The tree stage balanced both trees on the placement estimate, whose one capacitance per micron overrated
+# the long trunk nets of the sparse east arm (extracted at 0.58 to 0.67 of it in run 102, skew 0.955 ns at
+# ss where the tree stage had estimated 0.479 ns). The same balance runs again here on the extracted
+# parasitics (flow/clock_tree.tcl, BALANCE), inside the incremental route, so that the nets of swapped cells
+# and new pads are routed below with the repair's.
+source [file join $root flow clock_tree.tcl]
+set clock_balance_routed 1
+foreach line [clock_tree_report] {
+    puts "eco: before balance: $line"
+}
+foreach port {clk ring_clk} {
+    clock_balance $port $clock_balance_skew $clock_balance_rounds
+}
+foreach line [clock_tree_report] {
+    puts "eco: after balance: $line"
+}
+eco_note "clock balance done"
+
 # ANTENNAS
 # The route stage leaves the nets still over the antenna ratio to this stage, so that their diodes are
 # legalized and routed with the repair's cells in one pass of the detailed router.

@@ -9,6 +9,30 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file join $root flow rule_padding.tcl]
 
 # REPAIR
+# The slew repair adds buffers where the nets are, and in run 102 it raised the cell area under the
+# K-best logic at the south edge from 35% to 52 to 65% of each 100 um bin; 144 of the global route's
+# 199 congested boxes lay there, and the detours around them cost 2.7 ns of setup after routing.
+# The buffers of the slew repair are taken off their sites, and an incremental global placement
+# places them and spreads the repaired netlist again at the first placement's density (with every
+# cell placed, the placer skips its incremental mode). A second slew repair mends the nets that the
+# move lengthened.
+estimate_parasitics -placement
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] 1
+}
+repair_design -verbose
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+        incr unplaced
+    }
+}
+puts "spread: $unplaced repair cells taken off their sites"
+global_placement -incremental -density 0.40 -max_phi_coef 1.03
+stage_done spread
+detailed_placement
 estimate_parasitics -placement
 repair_design -verbose
 detailed_placement
