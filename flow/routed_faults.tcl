@@ -16,7 +16,9 @@ proc router_report_faults {path block} {
         } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
             set line_nets {}
             set with_sram 0
-            foreach source $sources {
+            # Split at white space, not as a Tcl list, which would drop the backslashes of an escaped net
+            # name (u_kbest.entry_symbols\[223\], as the database spells it).
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
                     lappend line_nets $name
                 } elseif {[regexp {^inst:(.*)$} $source -> name]} {
