@@ -1071,3 +1071,33 @@ flow unless a later row carries it.
      -
      - 9 and 17 (global route 7.7 and 16.2)
      - 020-route-stage-causes.rst
+   * - 106
+     - run 102's route database through the ECO, patch, reroute and finish stages (d109695; reroute stage with the report fix of 536ff04, after it stopped on an escaped net name); final database: clk skew 1.036 ns at ss; two nets over the antenna ratio after the reroute stage; full sign-off run (-j 8, 51 min): SIGNOFF FAIL; slack, routing (38 spacing faults of clk_level0 trunk nets against obstructions), antenna (2 nets), clocks (clock-pin slew 158.17 ps at tt) and electrical (304 pins over the slew limit at ss) fail, the rest pass, DRC and LVS among them; check_clocks skew 1.036 ns (FAIL); check_rules rule 1 4,189 departures (FAIL), rules 2 and 3 pass
+     - -0.382 (sign-off); -0.061 (patch stage, after repair)
+     - -3.21 (final)
+     - +0.022 (sign-off)
+     -
+     - 0 (KLayout deck); 38 router spacing faults
+     -
+     - ECO 35, patch 69, reroute 54, finish 6
+     - 021-spread-and-routed-balance.rst
+   * - 107
+     - layout of the current flow (d7b7695, 536ff04) from run 102's global placement: repair buffers spread (highest 100 um bin 44%), tree stage skew 0.521 ns (estimate, 202 pads), route stage clk skew 0.824 ns, ECO balance to 0.521 ns (timer, 440 pads); patch stage -1.804 ns before and -0.863 ns after its second repair; stopped in the reroute stage's first round (GRT-0183 on net19092, twice)
+     - -1.09 (route stage); -0.98 (placed); -1.03 (tree stage); -1.112 (global route parasitics)
+     - -72.80 (route stage)
+     - +0.003 (route stage)
+     - 0
+     - 0 (route stage)
+     -
+     - place 22, tree stage 26, global route 7, route 39, ECO 16, patch 26
+     - 021-spread-and-routed-balance.rst
+   * - 108
+     - trials: place stage with -incremental on a fully placed netlist (the placer skipped it); global placement -skip_initial_place on the repaired netlist at init_density_penalty 0.01 and 1 (WNS -6.70 and -6.41 ns before timing repair, from -3.30 ns; not taken); ECO balance on run 102's routed database (skew 0.955 to 0.520 ns on the timer, 121 pads; with cell swaps alone 0.955 ns); tree stage of the current tree on run 102's placement (skew 0.520 ns estimate; its global route stopped for run 107's)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5 to 25 each
+     - 021-spread-and-routed-balance.rst

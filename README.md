@@ -9,15 +9,18 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 102's route stage (flow at 1910dc7): cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 107's patch stage (flow at 536ff04): cells (orange) and SRAMs (blue) in the L core.
 
 **Status: not signed off.** The RTL changed after the freeze for two bench
 runs that failed: the pairing rule now uses 8-bit slot numbers and judges a
 newer field by the field behind it, and the status snapshot holds through a
 core reset (interface specification, Pairing and Registers). Every layout
-figure is therefore open again. Run 102 is the first layout of this RTL, from
-an empty build folder (record 019), and has reached the route stage. The
-last full sign-off is still run 77, on the earlier RTL with the stock tree.
+figure is therefore open again. Run 102 was the first layout of this RTL
+(record 019); record 020 traced its three route-stage misses to their causes,
+and record 021 gives the changes made for them. Run 106 took run 102's route
+database through to GDS and a full sign-off run; run 107 is the layout of the
+current flow and stopped in the reroute stage. The last full sign-off that
+passed its timing is still run 77, on the earlier RTL with the stock tree.
 
 - **Pairing and the snapshot: mended and tested.** The bench run pairing
   covers a broken field numbered ahead, 8 to 12 carrier-slots without fields,
@@ -32,53 +35,48 @@ last full sign-off is still run 77, on the earlier RTL with the stock tree.
   changed netlist (126,472 cells) widened the die to 3,792.24 um, over the
   specification's area. It now keeps the frozen 3,790.40 x 2,529.60 um, at
   45.00% utilization.
-- **Clock tree: pads in the balance.** The balance now adds a clkbuf_2 pad
-  ahead of a subtree, leaf buffer or clock gate copy that is still early at
-  its smallest cell. On run 102's placement the tree stage's estimate went
-  from a skew of 0.778 ns to 0.479 ns (clk 2.745 to 3.225 ns at ss, 106
-  pads). Run 97's routed skew at ss was 0.814 ns, 0.39 ns over its estimate,
-  so the routed figure is what counts. Routed and extracted (run 102's route
-  stage, check_clocks), clk reads 2.384 to 3.339 ns at ss, a skew of 0.955 ns
-  against 0.6 ns (FAIL); tt (0.565 ns) and ff (0.383 ns) pass, and the
-  insertion delay is under 3.5 ns at every corner. The earliest pins lie under
-  the long east arm to bank 3 at the notch's south edge, the latest under the
-  K-best's gate copies at the south edge. Open.
-- **Rule 1: the check now measures via pads and patches.** check_rules
-  measures every met3 and met4 shape of a trunk net, with its vias' landing
-  pads and the router's patches, and its bad case fails on a pad and a patch
-  at single spacing. The halos over the fixed trunk cover pads and patches
-  too, and a trunk net that the trunk route leaves is fixed and covered after
-  the full route. On run 102's route stage the trunk route fixed all 415
-  trunk nets. check_rules finds 6 departures of rule 1 (FAIL): three pads
-  whose met3 via pads stand 0.590 um from those of the cell they feed, against
-  0.6 um. Rules 2 and 3 pass.
-- **Global route: 312 overflow left.** Run 102's global route ended its 50
-  rounds at 312 overflow, where run 97's had ended at none. The antenna
-  repair and its incremental route had never met overflow and stopped on it.
-  Both now allow congestion. No net has a guide across an SRAM or into the
-  notch; a net with a guide in the notch is now routed again as one across an
-  SRAM is.
-- **Setup:** -0.13 ns placed, -0.20 ns after the tree stage (TNS -1.06 ns)
-  and -0.18 ns at the global route (placement estimate), -2.665 ns (TNS
-  -369.5 ns) and hold -0.078 ns after the detailed route, which ended clean
-  after its passes. The ECO stage's repair reached -1.399 ns by sizing, and
-  hold +0.020 ns; its route did not finish. The loss after the global route
-  comes from detours (record 020): the place stage's repair buffers raise the
-  cell area under the K-best logic at the south edge from 35% to 52 to 65%,
-  the global route's overflow lies there, and the worst path's net of 318 um
-  between its pins carries 0.684 pF of wire. The global route now takes the
-  10% most critical nets first: on run 102's tree database that gave -2.81
-  ns on the global route's parasitics, against -3.89 ns without (run 105).
-  The stage now reports that slack too. No full run has used it yet.
-- **Causes of the other two misses (record 020), not mended yet.** The
-  clock estimate overrates the long east trunk nets (extracted 0.58 to 0.67
-  of the estimate, against 0.76 to 0.86 in the west), so the east arm comes
-  out 0.37 ns early. Rule 1's departures sit at clkbuf_2 nodes fed by pads:
-  that cell's A and X pins stand 0.92 um apart, which leaves 0.59 um between
-  two via pads.
-- **Time of `make signoff` on this machine:** synthesis to placement 25 min,
-  tree stage 18 min, global route 28 min, route stage 65 min (trunk 3, detailed 59). The later
-  stages of the current flow have not run, so the 5-hour budget is not shown.
+- **Setup: the repair's buffers are spread.** In run 102 the place stage's
+  slew repair raised the cell area under the K-best logic at the south edge
+  from 35% to 65% of a 100 um bin, and the global route's detours there cost
+  2.7 ns after routing. The place stage now takes the repair's 13,741 buffers
+  off their sites and places the netlist again at density 0.40. Run 107: no
+  bin above 44%, a global route with no overflow, and -1.09 ns (TNS -72.8 ns)
+  after the detailed route, against run 102's -2.665 ns (TNS -369.5 ns). The
+  placed slack is worse (-0.98 ns against -0.13 ns), since the second
+  placement follows wirelength alone. After the patch stage's repair run 107
+  read -0.863 ns with its new nets unannotated (run 106: -0.061 ns).
+- **Clock skew: balanced again on extracted parasitics.** The ECO stage runs
+  the tree stage's balance again on the route stage's SPEF, with smaller
+  cells and pads. In run 107 the routed skew of 0.824 ns at ss came to
+  0.521 ns on the timer (440 pads, their short nets unannotated). No
+  extraction after it has been checked yet. Run 106, without this step,
+  ended at 1.036 ns at ss on its final database (FAIL).
+- **Rule 1: clock pads and buffers keep their pins apart.** Pads are now
+  clkbuf_8 and the balance stops buffers at clkbuf_8, whose pins stand three
+  met2 tracks apart; run 102's six departures were at clkbuf_2 pins two
+  tracks apart. check_rules measures every met3 and met4 shape of a trunk
+  net, with via pads and patches, and its bad case fails on a pad and a patch
+  at single spacing. Not yet checked on a database of the current flow.
+- **Run 107 stopped in the reroute stage.** The incremental global route of
+  the reroute stage's first round stopped twice on the same net
+  (GRT-0183, heap underflow during 3D maze routing, net19092, whose wire the
+  patch stage's route left with 19 violations against VDD and VSS). Not
+  mended.
+- **Run 106 (run 102's route database, flow at d109695 with the report fix
+  of 536ff04):** final database at -0.38 ns (TNS -3.21 ns), hold +0.02 ns,
+  clk skew 1.036 ns at ss, two nets over the antenna ratio after the reroute
+  stage. Its full sign-off run (51 min, -j 8) ends SIGNOFF FAIL: slack
+  (-0.382 ns at ss, 37 endpoints), routing (38 spacing faults of clk_level0
+  trunk nets against obstructions), antenna (2 nets), clocks (clock-pin slew
+  158.17 ps at tt, 2 pins) and electrical (304 pins over the slew limit at
+  ss) fail; the function, logic, DRC, LVS, power, IR, parasitics and
+  constraint checks pass. check_clocks: skew 1.036 ns (FAIL); check_rules:
+  rule 1 4,189 departures (FAIL), rules 2 and 3 pass. Each is a row of
+  `signoff/pending`. runs/signoff.csv still holds run 77's figures.
+- **Time on this machine (run 107):** place 22 min, tree stage 26 min,
+  global route 7 min, route stage 40 min, ECO 16 min, patch 26 min (run
+  106: ECO 35, patch 69, reroute 54, finish 6 min). The 5-hour budget is not shown for
+  one run of the current flow.
 
 Other items:
 
@@ -107,34 +105,37 @@ rebuild at commits 4a99c8b to 19317d4 (records 014 and 016), runs 89 to 94
 are trials of the trunk-first route on run 81's databases (record 015), 95
 and 96 tree stage trials (record 016), run 97 the clean rebuild of the
 current flow (records 017 and 018), 99 tree stage trials on its placement and
-100 a trunk-first route of its first global route (record 018).
+100 a trunk-first route of its first global route (record 018), 102 to 105
+the first layout of the current RTL and trials on it (records 019 and 020),
+106 run 102's database taken to GDS and a full sign-off run, 107 the layout
+of the current flow and 108 its trials (record 021).
 A figure of run 77 stands for the stock-tree layout only, and is open for
 the current flow until it reaches sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload at aebf262 |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | WNS +0.053 ns (run 70: -0.098 ns) | run 77 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | current RTL: -0.382 ns, 37 endpoints (run 106, sign-off, missed); -1.09 ns at the route stage of the current flow (run 107); earlier RTL: +0.053 ns (run 77) | runs 77, 106, 107 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
-| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.13 ns, TNS -1.14 ns (run 102); -0.19 ns, TNS -1.69 ns (run 82, earlier RTL) | runs 82, 102 |
-| hold, func mode (all corners) | >= 0 | +0.016 ns | run 77 |
-| hold, shift mode | >= 0 | met at every corner | run 77 |
+| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.98 ns, TNS -461.68 ns with the repair buffers spread (run 107, missed); -0.13 ns, TNS -1.14 ns before (run 102) | runs 102, 107 |
+| hold, func mode (all corners) | >= 0 | +0.022 ns (run 106, sign-off); +0.016 ns (run 77, earlier RTL) | runs 77, 106 |
+| hold, shift mode | >= 0 | met at every corner (runs 77 and 106) | runs 77, 106 |
 | utilization over the L core | 45% | 45.00% (44.96% for the earlier RTL) | run 102 |
 | synthesized cells | 252,000 (twice the planned 126,000) | 126,472 (125,895 for the earlier RTL, run 19) | run 102 |
 | die area, bounding box | 9,588,196 um² at most | 9,588,196 um² | frozen outline |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.955 / 2.384 to 3.339 ns on run 102's route stage (skew missed; tt 0.565 ns and ff 0.383 ns pass); 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97 (own check) |
-| clock-pin slew (tt) | 150 ps | 142.84 ps with the stock tree; open for the current tree (run 81's 147 ps left out the tree's wire) | run 77 |
-| global route overflow | 0 | 312 after 50 rounds (missed), no guide across an SRAM or into the notch; 0 in runs 80 to 97 on the earlier RTL | run 102 |
-| pin slew (ss) | 0.75 ns | 0 pins over (run 75: 2 pins, 0.7836 ns) | run 77 |
-| detailed route violations | 0 | 0 | run 76 |
-| antenna | 0 nets | 0 | run 77 |
-| static IR drop | 3% per rail | 0.085% on each rail | run 77 |
-| manufacturability rules | 0 departures | run 102 (route stage, pads and patches measured): rule 1 6 (pad via pads at 0.590 um), rules 2 and 3 0 (missed); run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97 (own check) |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.036 / 2.402 to 3.437 ns on run 106's final database (missed); 0.824 ns on run 107's route stage and 0.521 ns on the timer after its ECO balance (pad nets unannotated); 0.955 / 2.384 to 3.339 ns on run 102's route stage (skew missed; tt 0.565 ns and ff 0.383 ns pass); 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97, 106, 107 (own check) |
+| clock-pin slew (tt) | 150 ps | 158.17 ps, 2 pins over (run 106, sign-off, missed); 142.84 ps with the stock tree (run 77) | runs 77, 106 |
+| global route overflow | 0 | 0 with the repair buffers spread (run 107); 312 after 50 rounds before (run 102) | runs 102, 107 |
+| pin slew (ss) | 0.75 ns | 304 pins over, worst 3.272 ns (run 106, sign-off, missed); 0 with the earlier RTL (run 77) | runs 77, 106 |
+| detailed route violations | 0 | 38 spacing faults of clk_level0 trunk nets against obstructions (run 106, sign-off, missed); 0 at run 107's route stage | runs 106, 107 |
+| antenna | 0 nets | 2 nets (run 106, sign-off, missed); 0 (run 77) | runs 77, 106 |
+| static IR drop | 3% per rail | 0.085% on each rail (runs 77 and 106) | runs 77, 106 |
+| manufacturability rules | 0 departures | run 106 (final database): rule 1 4,189 (6 spacing at clkbuf_2 pads, 4,183 layer on 50 trunk nets routed again after the route stage), rules 2 and 3 0 (missed); run 102 (route stage, pads and patches measured): rule 1 6 (pad via pads at 0.590 um), rules 2 and 3 0 (missed); run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97, 106 (own check) |
 | scan shift through all chains | pass | pass, 9 chains, 13,969 flops, on run 82's global placement and on run 76's final database (stock tree); final database of the current flow open | runs 76, 82 (own check) |
 | bench, coverage, mutants | pass | pass: 12 bench runs, 99.6% of lines, 28 of 30 mutants and 17 of 20 in control logic | CI at aebf262 |
-| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass | run 77 |
-| DRC, LVS (sign-off) | pass | pass | run 77 |
-| routing (sign-off) | pass | pass, 0 shorts | run 77 |
+| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass (runs 77 and 106) | runs 77, 106 |
+| DRC, LVS (sign-off) | pass | pass (runs 77 and 106) | runs 77, 106 |
+| routing (sign-off) | pass | run 106: 0 opens, 0 shorts, 38 spacing faults (fail); run 77: pass | runs 77, 106 |
 
 The planned size is 126,000 cells, the count of the first synthesis at
 LANES = 4, the fewest lanes whose factor banks fit a 512-word SRAM, and the
