@@ -156,7 +156,7 @@ Every other check passed: bench, coverage, mutants, gatesim, equiv, rtl,
 structure, crossings, placement, macros, grid, power (216.5 mW), ir (0.085%),
 drc (0 markers), lvs, corners, parasitics, sdc, constrained, exceptions and
 goals. Hold is +0.022 ns (ff). The project's own checks on the same
-database: check_clocks, skew 1.036 ns at ss (func and shift) over 0.6 ns;
+database: check_clocks, skew 1.036 ns at ss (func and shift) over 0.6 ns, 0.536 ns at tt and 0.369 ns at ff (func) within it;
 check_rules, rule 1 4,189 departures: the 6 of run 102 at clkbuf_2 pads
 (0.590 um) and 4,183 of layer, met1, met2, via and via2 shapes of 50 trunk
 nets (230 of clk_level1_260_net, 191 of ring_clk_root_net) that the ECO,

@@ -70,7 +70,7 @@ passed its timing is still run 77, on the earlier RTL with the stock tree.
   trunk nets against obstructions), antenna (2 nets), clocks (clock-pin slew
   158.17 ps at tt, 2 pins) and electrical (304 pins over the slew limit at
   ss) fail; the function, logic, DRC, LVS, power, IR, parasitics and
-  constraint checks pass. check_clocks: skew 1.036 ns (FAIL); check_rules:
+  constraint checks pass. check_clocks: skew 1.036 ns at ss (FAIL), 0.536 ns at tt and 0.369 ns at ff (func) pass; check_rules:
   rule 1 4,189 departures (FAIL), rules 2 and 3 pass. Each is a row of
   `signoff/pending`. runs/signoff.csv still holds run 77's figures.
 - **Time on this machine (run 107):** place 22 min, tree stage 26 min,
