@@ -156,8 +156,10 @@ if {$round == 1} {
             set box [$bterm getBBox]
             lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
+        # A clock net keeps the tree's own cells and layers: run 107's round put a buf_8 on clk_root_buffer_3_net,
+        # whose single load lies 2,081 um away, which would have taken part of the trunk off met3 and met4.
         set split 0
-        if {$driver ne {} && [llength $loads] == 1} {
+        if {$driver ne {} && [llength $loads] == 1 && [$net getSigType] ne "CLOCK"} {
             set box [[$driver getInst] getBBox]
             set dx [expr {([$box xMin] + [$box xMax]) / 2}]
             set dy [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -219,7 +221,12 @@ foreach name $report_nets {
             lappend gates $inst
         }
     }
-    if {$has_diode} {
+    # A net whose pins lie on both sides of an SRAM gets no diode here. The diode would hand it to the
+    # incremental global route below, whose maze search stays near the pins and cannot go round the SRAM:
+    # run 107 stopped there with a heap underflow on net19092 (GRT-0183), from a buf_8 north of u_mf_buffer0
+    # to a buf_6 south of it. The net is routed again on its own below, and the antenna check that follows
+    # the detailed route, with round 2's diodes, covers its new wire.
+    if {$has_diode || [pins_span_macro $net]} {
         continue
     }
     foreach gate $gates {
