@@ -132,6 +132,12 @@ proc split_far_clock_groups {block groups master_name} {
         set buffer [odb::dbInst_create $block $master clock_split_$count]
         set leaf_net [odb::dbNet_create $block clock_split_net_$count]
         $leaf_net setSigType CLOCK
+        # A net that feeds a clock gate is a trunk net and keeps the trunk rule: run 107's patch stage took
+        # the CLK pin of u_kbest.u_llr_gate.u_gate_copy_645 off clk_level0_189_net onto clock_split_net_0,
+        # which had none.
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $leaf_net setNonDefaultRule [$net getNonDefaultRule]
+        }
         [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $leaf_net
         set sx 0

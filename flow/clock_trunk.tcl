@@ -200,6 +200,24 @@ proc remove_trunk_halos {block trunk_nets} {
     return $count
 }
 
+# HALOS IN THE LATER STAGES
+# The ECO, patch and reroute stages take the trunk halos off when they open the routed database, and put them
+# back on every trunk net that is still fixed before their detailed route. A net that such a stage routes
+# again has lost its fixed wire, and the halos of that wire stood in the way of its own new route: each of
+# run 106's 38 router spacing faults lay between a clk_level0 trunk net that a later stage had routed again
+# and an obstruction. On run 107's ECO database 376 of the 526 trunk nets that the route stage had fixed
+# kept their wires; the drop of changed wires took 19 of the others, the clock balance's cell changes most of
+# the rest, so the halos cannot follow the wires net by net.
+proc lift_trunk_halos {block} {
+    lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
+    return [remove_trunk_halos $block $trunk_nets]
+}
+
+proc lay_trunk_halos {block} {
+    lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
+    return [add_trunk_halos $block $trunk_nets]
+}
+
 # WIRE TYPE
 # Writes a net's wire again with every path of the given type. The detailed router neither routes nor
 # rewrites a net whose wire starts with a FIXED path, and keeps its shapes as blockages.

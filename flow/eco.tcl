@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join $root flow routed_stage.tcl]
 set_thread_count 8
 open_routed_stage 5_route.odb
+source [file join $root flow clock_trunk.tcl]
+lift_trunk_halos $block
 set diode_master sky130_fd_sc_hd__diode_2
 
 # PARASITICS
@@ -121,5 +123,6 @@ incr touched [llength $across]
 set handle [open $report_dir/eco_touched.txt w]
 puts $handle $touched
 close $handle
+lay_trunk_halos $block
 write_db $build_dir/5_eco_repaired.odb
 stage_done repair

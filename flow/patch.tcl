@@ -35,6 +35,8 @@ if {$round eq "parasitics"} {
 }
 source [file join $root flow routed_stage.tcl]
 routed_stage_settings
+source [file join $root flow clock_trunk.tcl]
+lift_trunk_halos $block
 set diode_master sky130_fd_sc_hd__diode_2
 proc patch_note {message} {
     puts "patch: round $::round: [expr {[clock seconds] - $::stage_start}] s: $message"
@@ -187,6 +189,8 @@ set still_across [route_nets_again $block $across_names $report_dir/patch_conges
 set routed [llength $across_names]
 patch_note "$routed nets routed again, [llength $still_across] still with guides across an SRAM: $still_across"
 stage_done repair
+
+lay_trunk_halos $block
 
 # DETAILED ROUTE
 # With nothing changed and no router violation left, the round writes its input unchanged, and its router

@@ -62,6 +62,8 @@ read_flow_sdc
 set_flow_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file join $root flow rule_padding.tcl]
+source [file join $root flow clock_trunk.tcl]
+lift_trunk_halos $block
 if {$round == 1} {
     foreach corner $corners {
         read_spef -corner $corner $build_dir/5_patch_$corner.spef
@@ -258,6 +260,7 @@ if {[llength $still] > 0} {
 }
 stage_done reroute_${round}_global
 
+lay_trunk_halos $block
 set_thread_count 12
 detailed_route -output_drc $report_dir/reroute_${round}_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 8

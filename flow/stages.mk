@@ -15,11 +15,11 @@ INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(OPENROAD_SETUP) flow/route.tcl flow/route
 INPUTS_route := $(BUILD_DIR)/5_1_grt.odb $(OPENROAD_SETUP) flow/route.tcl flow/clock_trunk.tcl flow/rule_padding.tcl \
     sdc/mud.sdc
 INPUTS_eco := $(BUILD_DIR)/5_route.odb $(OPENROAD_SETUP) flow/eco.tcl flow/clock_tree.tcl flow/eco_route.tcl flow/routed_stage.tcl flow/changed_nets.tcl \
-    flow/routed_faults.tcl flow/rule_padding.tcl sdc/mud.sdc
+    flow/routed_faults.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
 INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/routed_stage.tcl flow/changed_nets.tcl \
-    flow/clock_split.tcl flow/routed_faults.tcl flow/rule_padding.tcl sdc/mud.sdc
+    flow/clock_split.tcl flow/routed_faults.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
 INPUTS_reroute := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/reroute.tcl flow/changed_nets.tcl \
-    flow/routed_faults.tcl flow/clock_orphans.tcl flow/rule_padding.tcl sdc/mud.sdc
+    flow/routed_faults.tcl flow/clock_orphans.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
 INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/clock_trunk.tcl sdc/mud.sdc
 
 .PHONY: cts grt route eco patch reroute finish
