@@ -33,8 +33,8 @@ INPUTS_floorplan := $(BUILD_DIR)/1_synth.v $(OPENROAD_SETUP) flow/floorplan.tcl 
     flow/macros.tcl flow/pins.tcl flow/mud.pins flow/pdn.tcl flow/rule_tracks.tcl flow/reserved_tracks.tcl sdc/mud.sdc $(KIT_VIEWS)
 INPUTS_gpl := $(BUILD_DIR)/2_floorplan.odb $(OPENROAD_SETUP) flow/global_place.tcl flow/channel_blockages.tcl \
     flow/anchor_registers.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/rule_padding.tcl sdc/mud.sdc
-INPUTS_place := $(BUILD_DIR)/3_1_global_place.odb $(OPENROAD_SETUP) flow/place.tcl flow/rule_padding.tcl \
-    flow/report_paths.tcl sdc/mud.sdc
+INPUTS_place := $(BUILD_DIR)/3_1_global_place.odb $(OPENROAD_SETUP) flow/place.tcl flow/anchor_registers.tcl \
+    flow/rule_padding.tcl flow/report_paths.tcl sdc/mud.sdc
 
 .PHONY: kit synth floorplan gpl place ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 
@@ -73,7 +73,7 @@ $(BUILD_DIR)/3_1_global_place.odb: $(STAMP_DIR)/gpl.sum
 
 $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || { tail -20 $(LOG_DIR)/place.log; false; }
-	@grep -E '^STAGE' $(LOG_DIR)/place.log
+	@grep -E '^(STAGE|anchor_registers)' $(LOG_DIR)/place.log
 	@cat $(FLOW_BUILD)/reports/place_slack.txt
 
 include flow/stages.mk

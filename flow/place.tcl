@@ -15,7 +15,8 @@ source [file join $root flow rule_padding.tcl]
 # The buffers of the slew repair are taken off their sites, and an incremental global placement
 # places them and spreads the repaired netlist again at the first placement's density (with every
 # cell placed, the placer skips its incremental mode). A second slew repair mends the nets that the
-# move lengthened.
+# move lengthened. The incremental placement moves every cell, so the pipeline registers go back to
+# their anchors (flow/anchor_registers.tcl) before legalization.
 estimate_parasitics -placement
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 puts "spread: $unplaced repair cells taken off their sites"
 global_placement -incremental -density 0.40 -max_phi_coef 1.03
+source [file join $root flow anchor_registers.tcl]
 stage_done spread
 detailed_placement
 estimate_parasitics -placement
