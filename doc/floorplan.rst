@@ -139,6 +139,17 @@ wirelength left them anywhere between the engine and the banks, far from
 their deep address logic (run records, "Routing tiles at the SRAM faces",
 section Registers between distant points).
 
+The same step moves each register behind an SRAM read data pin (288 of them:
+both ports of the four factor banks and port 1 of the four input buffers)
+onto that pin, and the place stage moves them there again after its second,
+incremental global placement, which moves every cell. The macro drives its
+read data after the falling edge and the register captures it on the next
+rising edge, so the wire between them has half a cycle after the access time;
+with the register at the pin, the long wire is on its output, which has the
+whole cycle. Placed by wirelength, the registers sat by the logic they feed,
+and the worst setup path of run 109 ran 5.69 ns at ss from factor bank 2's
+dout0[9] through 25 repeaters to its register.
+
 The bank block is drawn for LANES = 4. Five or six banks do not fit under the
 notch as a two-row block, and the script stops with an error.
 

@@ -9,29 +9,35 @@ file mkdir $report_dir
 
 # REROUTE STAGE
 # The stage mends what the patch stage leaves on the routed database, in sessions of their own:
-# - REROUTE_ROUND=parasitics extracts the patch stage's database for the first round's timing repair.
+# - REROUTE_ROUND=parasitics extracts the patch stage's database for round 1, and REROUTE_ROUND=parasitics_2
+#   extracts round 1's database for round 2.
 # - Round 1 removes what the patch stage's clock leaf splits left on the old leaf nets (flow/clock_orphans.tcl),
-#   repairs the nets still over the slew limit and repairs setup by sizing only, on those parasitics; then,
-#   as round 2 does, it repairs antennas and routes again the nets with router faults or across an SRAM.
-# - Round 2 repairs the antennas and router faults that round 1's own route left, and writes the stage's
-#   database. With no router violation and no net over the antenna ratio, it writes its input unchanged.
+#   repairs the nets over the slew or capacitance limit and repairs setup by sizing only, on those
+#   parasitics; then, as round 2 does, it repairs antennas and routes again the nets with router faults or
+#   across an SRAM.
+# - Round 2 repairs, on round 1's parasitics, the nets still over the slew or capacitance limit and setup
+#   and hold as round 1 does, then the antennas and router faults that round 1's route left, and writes the
+#   stage's database. A net that round 1 routes again round an SRAM has a longer wire than round 1's repair
+#   saw, so only round 2 sees its slew. With no net over a limit, no setup or hold miss, no router violation
+#   and no net over the antenna ratio, round 2 writes its input unchanged.
 # The antenna repair must come before any partial global route in a session: it crashes after one (run 53).
 set round [expr {[info exists ::env(REROUTE_ROUND)] ? $::env(REROUTE_ROUND) : 1}]
-if {$round ni {parasitics 1 2}} {
-    error "reroute: REROUTE_ROUND must be parasitics, 1 or 2, not $round"
+if {$round ni {parasitics 1 parasitics_2 2}} {
+    error "reroute: REROUTE_ROUND must be parasitics, 1, parasitics_2 or 2, not $round"
 }
-set input_db [expr {$round == 2 ? "5_reroute_1.odb" : "5_patch.odb"}]
+set input_db [expr {$round in {parasitics 1} ? "5_patch.odb" : "5_reroute_1.odb"}]
+set spef_prefix [expr {$round in {parasitics 1} ? "5_patch" : "5_reroute_1"}]
 set output_db [expr {$round == 1 ? "5_reroute_1.odb" : "5_reroute.odb"}]
-set router_report [expr {$round == 2 ? "reroute_1_drc.rpt" : "patch_2_drc.rpt"}]
+set router_report [expr {$round in {parasitics 1} ? "patch_2_drc.rpt" : "reroute_1_drc.rpt"}]
 read_db $build_dir/$input_db
 # Extraction drops the router's patches, so this session writes the parasitics only, never the database.
-if {$round eq "parasitics"} {
+if {$round in {parasitics parasitics_2}} {
     define_process_corner -ext_model_index 0 X
     foreach corner $corners {
         extract_parasitics -ext_model_file $rc_rules($corner)
-        write_spef $build_dir/5_patch_$corner.spef
+        write_spef $build_dir/${spef_prefix}_$corner.spef
     }
-    stage_done reroute_parasitics
+    stage_done reroute_$round
     exit
 }
 set block [ord::get_db_block]
@@ -48,14 +54,6 @@ reroute_note "$violations router violations in $router_report on [llength $repor
 set antenna_before [check_antennas -report_file $report_dir/reroute_${round}_antennas_before.txt]
 reroute_note "$antenna_before nets over the antenna ratio before"
 
-if {$round == 2 && $violations + $antenna_before == 0} {
-    file copy -force $report_dir/$router_report $report_dir/reroute_2_drc.rpt
-    reroute_note "nothing to mend: the input is written unchanged"
-    write_db $build_dir/$output_db
-    stage_done reroute_2
-    exit
-}
-
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_flow_sdc
@@ -63,14 +61,28 @@ set_flow_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file join $root flow rule_padding.tcl]
 source [file join $root flow clock_trunk.tcl]
-lift_trunk_halos $block
-if {$round == 1} {
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/5_patch_$corner.spef
-    }
-    reroute_note [format "setup slack %.3f ns, hold slack %.3f ns on the patch stage's parasitics" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${spef_prefix}_$corner.spef
 }
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
+set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/reroute_${round}_slew]
+set heavy_nets [nets_over_cap_limit $corners $report_dir/reroute_${round}_cap]
+reroute_note [format "setup slack %.3f ns, hold slack %.3f ns, %d nets over the slew limit of %s ns and %d over a\
+    capacitance limit on the parasitics of %s" $setup_slack $hold_slack [dict size $slow_nets] $slew_limit \
+    [dict size $heavy_nets] $input_db]
+
+if {$round == 2 && $violations + $antenna_before + [dict size $slow_nets] + [dict size $heavy_nets] == 0
+        && $setup_slack >= 0 && $hold_slack >= 0} {
+    file copy -force $report_dir/$router_report $report_dir/reroute_2_drc.rpt
+    reroute_note "nothing to mend: the input is written unchanged"
+    write_db $build_dir/$output_db
+    stage_done reroute_2
+    exit
+}
+
+lift_trunk_halos $block
 set snapshot [layout_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 
@@ -98,109 +110,112 @@ if {$round == 1} {
     set empty [remove_empty_clock_buffers $block]
     reroute_note "clock leaves: $moved diodes moved to the leaf net beside them, $removed removed,\
         [llength $empty] leaf buffers with no clock pin removed: $empty"
+}
 
-    # SLEW
-    # The patch stage's repair of the nets over the slew limit left scan_out[6] at 0.759 ns at ss (run 70):
-    # a buf_16 drives 1,300 um of met1 along the die's south edge to the port, which the repair's wire
-    # estimate finds fast enough. scan_out[5] and scan_out[7] run the same way, and their slews move with the
-    # route round them: after run 71's route scan_out[5] read 0.843 ns in sign-off, and after run 74's, which
-    # split the nets within 10% of the limit, scan_out[7] and net9664 (1,060 um round u_sm_buffer1) 0.78 ns
-    # in the flow's report. So a net with a single load gets a buffer when its routed wire is 1,000 um or
-    # longer (48 nets on the patch stage's database), or when it is within 10% of the limit at some corner
-    # with its load 400 um or more from its driver. The buffer goes to the point of the routed wire that lies
-    # about as far from the driver as from the load, which is outside the SRAMs: the straight midpoint put
-    # buffers of run 74 inside an SRAM's outline, and one such net was routed across the SRAM. The other nets
-    # over the limit itself are repaired again with a 30% margin.
-    set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
-    set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/reroute_1_slew]
-    set slew_watch [expr {0.9 * $slew_limit}]
-    set_max_transition $slew_watch [current_design]
-    set near_nets [nets_over_slew_limit $slew_watch $corners $report_dir/reroute_1_slew_near]
-    set_max_transition $slew_limit [current_design]
-    set long_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND CLOCK}
-                && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2
-                && [routed_wire_length $net] >= 1000 * $dbu} {
-            lappend long_nets [$net getName]
-        }
+# SLEW AND CAPACITANCE
+# The patch stage's repair of the nets over the slew limit left scan_out[6] at 0.759 ns at ss (run 70):
+# a buf_16 drives 1,300 um of met1 along the die's south edge to the port, which the repair's wire
+# estimate finds fast enough. scan_out[5] and scan_out[7] run the same way, and their slews move with the
+# route round them: after run 71's route scan_out[5] read 0.843 ns in sign-off, and after run 74's, which
+# split the nets within 10% of the limit, scan_out[7] and net9664 (1,060 um round u_sm_buffer1) 0.78 ns
+# in the flow's report. So a net with a single load gets a buffer when its routed wire is 1,000 um or
+# longer (48 nets on the patch stage's database), or when it is within 10% of the limit at some corner
+# with its load 400 um or more from its driver. The buffer goes to the point of the routed wire that lies
+# about as far from the driver as from the load, which is outside the SRAMs: the straight midpoint put
+# buffers of run 74 inside an SRAM's outline, and one such net was routed across the SRAM. The other nets
+# over the slew limit or a capacitance limit are repaired again with a 30% margin on slew and 20% on
+# capacitance.
+set slew_watch [expr {0.9 * $slew_limit}]
+set_max_transition $slew_watch [current_design]
+set near_nets [nets_over_slew_limit $slew_watch $corners $report_dir/reroute_${round}_slew_near]
+set_max_transition $slew_limit [current_design]
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2
+            && [routed_wire_length $net] >= 1000 * $dbu} {
+        lappend long_nets [$net getName]
     }
-    reroute_note "[dict size $slow_nets] nets over $slew_limit ns, [dict size $near_nets] over $slew_watch ns,\
-        [llength $long_nets] nets with a single load and 1,000 um or more of routed wire"
-    # The timer's names escape no brackets; the database's do, so the nets are taken by their database names.
-    set over_nets {}
-    foreach sta_net [dict values $slow_nets] {
-        dict set over_nets [[sta::sta_to_db_net $sta_net] getName] $sta_net
+}
+reroute_note "[dict size $slow_nets] nets over $slew_limit ns, [dict size $near_nets] over $slew_watch ns,\
+    [dict size $heavy_nets] over a capacitance limit,\
+    [llength $long_nets] nets with a single load and 1,000 um or more of routed wire"
+# The timer's names escape no brackets; the database's do, so the nets are taken by their database names.
+set over_nets {}
+foreach sta_net [concat [dict values $slow_nets] [dict values $heavy_nets]] {
+    dict set over_nets [[sta::sta_to_db_net $sta_net] getName] $sta_net
+}
+set candidates $long_nets
+foreach sta_net [dict values $near_nets] {
+    lappend candidates [[sta::sta_to_db_net $sta_net] getName]
+}
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set splits 0
+foreach name [lsort -unique $candidates] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "reroute: net $name is not in the database"
     }
-    set candidates $long_nets
-    foreach sta_net [dict values $near_nets] {
-        lappend candidates [[sta::sta_to_db_net $sta_net] getName]
-    }
-    set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-    set splits 0
-    foreach name [lsort -unique $candidates] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "reroute: net $name is not in the database"
-        }
-        set over [dict exists $over_nets $name]
-        set driver {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                set box [[$iterm getInst] getBBox]
-                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
+    set over [dict exists $over_nets $name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            set box [[$iterm getInst] getBBox]
             lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        # A clock net keeps the tree's own cells and layers: run 107's round put a buf_8 on clk_root_buffer_3_net,
-        # whose single load lies 2,081 um away, which would have taken part of the trunk off met3 and met4.
-        set split 0
-        if {$driver ne {} && [llength $loads] == 1 && [$net getSigType] ne "CLOCK"} {
-            set box [[$driver getInst] getBBox]
-            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-            lassign [lindex $loads 0] lx ly
-            set split [expr {$name in $long_nets || abs($lx - $dx) + abs($ly - $dy) >= 400 * $dbu}]
-        }
-        if {!$split} {
-            if {$over && [$net getSigType] eq "CLOCK"} {
-                reroute_note "$name: a clock net over the limit, left to the clock tree stage"
-            } elseif {$over} {
-                rsz::repair_net_cmd [dict get $over_nets $name] 0 30 0
-                reroute_note "$name: repaired again with a 30% margin"
-            }
-            continue
-        }
-        lassign [wire_midpoint $net [list $dx $dy] [list $lx $ly]] x y
-        # The net keeps its name, its load and any port; the driver moves to a new net into the buffer.
-        set buffer [odb::dbInst_create $block $split_master slew_split_$splits]
-        set inner [odb::dbNet_create $block slew_split_net_$splits]
-        $driver disconnect
-        $driver connect $inner
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        reroute_note "$name: buffer slew_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on the wire\
-            from [[$driver getInst] getName], whose load lies [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] um away"
-        incr splits
     }
-
-    # SETUP
-    # Setup by sizing only: a new buffer's net would have no parasitics here. The patch stage's second round
-    # read +0.033 ns before its route, and sign-off found -0.098 ns after the route of its changes (run 70).
-    set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-    repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.02
-    reroute_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, changed nets without parasitics" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    # A clock net keeps the tree's own cells and layers: run 107's round put a buf_8 on clk_root_buffer_3_net,
+    # whose single load lies 2,081 um away, which would have taken part of the trunk off met3 and met4.
+    set split 0
+    if {$driver ne {} && [llength $loads] == 1 && [$net getSigType] ne "CLOCK"} {
+        set box [[$driver getInst] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [lindex $loads 0] lx ly
+        set split [expr {$name in $long_nets || abs($lx - $dx) + abs($ly - $dy) >= 400 * $dbu}]
+    }
+    if {!$split} {
+        if {$over && [$net getSigType] eq "CLOCK"} {
+            reroute_note "$name: a clock net over the limit, left to the clock tree stage"
+        } elseif {$over} {
+            rsz::repair_net_cmd [dict get $over_nets $name] 0 30 20
+            reroute_note "$name: repaired again with margins of 30% on slew and 20% on capacitance"
+        }
+        continue
+    }
+    lassign [wire_midpoint $net [list $dx $dy] [list $lx $ly]] x y
+    # The net keeps its name, its load and any port; the driver moves to a new net into the buffer.
+    set buffer [odb::dbInst_create $block $split_master slew_split_${round}_$splits]
+    set inner [odb::dbNet_create $block slew_split_net_${round}_$splits]
+    if {$buffer eq "NULL" || $inner eq "NULL"} {
+        error "reroute: slew_split_${round}_$splits or its net exists already"
+    }
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    reroute_note "$name: buffer slew_split_${round}_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on the wire\
+        from [[$driver getInst] getName], whose load lies [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] um away"
+    incr splits
 }
+
+# SETUP
+# Setup by sizing only: a new buffer's net would have no parasitics here. The patch stage's second round
+# read +0.033 ns before its route, and sign-off found -0.098 ns after the route of its changes (run 70).
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02
+reroute_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, changed nets without parasitics" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # DIODES FOR THE NETS ROUTED AGAIN
 # A net that the router's report names is routed again below, round the SRAMs, on a longer wire that no

@@ -259,6 +259,37 @@ proc nets_over_slew_limit {slew_limit corners report_prefix {sram_pins_var {}}} 
     return $slow_nets
 }
 
+# Nets with a pin over its capacitance limit at some corner, as a dict of the timer's net names to nets. The
+# limits are the libraries' (an SRAM output pin has its own).
+proc nets_over_cap_limit {corners report_prefix} {
+    set heavy_nets {}
+    foreach corner $corners {
+        set report ${report_prefix}_$corner.rpt
+        report_check_types -max_capacitance -violators -corner $corner -digits 4 > $report
+        set handle [open $report r]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $line -> name limit cap slack]} {
+                set pin [get_pins -quiet $name]
+                set bterm [[ord::get_db_block] findBTerm $name]
+                if {$pin ne {}} {
+                    set net [get_nets -quiet -of_objects $pin]
+                } elseif {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                    set net [get_nets -quiet [[$bterm getNet] getName]]
+                } else {
+                    error "routed_faults: pin $name of $report is not in the design"
+                }
+                if {$net eq {}} {
+                    error "routed_faults: pin $name of $report has no net"
+                }
+                dict set heavy_nets [get_full_name $net] $net
+            } elseif {![regexp {^\s*$|^max capacitance$|^Pin +Limit +Cap +Slack$|^-+$} $line]} {
+                error "routed_faults: unparsed line in $report: $line"
+            }
+        }
+        close $handle
+    }
+    return $heavy_nets
+}
 proc sdc_slew_limit {sdc} {
     set slew_limit {}
     set handle [open $sdc r]

@@ -5,8 +5,9 @@
 # stage's extracted timing still shows and passes the database on unchanged when nothing is left;
 # the patch stage mends its last routing faults (antennas, nets across an SRAM, port buffers) and
 # repairs timing once more on extracted parasitics, in sessions of their own; the reroute stage, in
-# rounds of its own, tidies the clock leaves that the patch stage split, repairs slew and setup once more on
-# the patch stage's parasitics and routes again the nets with router faults, antennas or guides across an SRAM.
+# rounds of its own, tidies the clock leaves that the patch stage split, repairs slew, capacitance and setup
+# once more on the patch stage's parasitics and again on its first round's, and routes again the nets with
+# router faults, antennas or guides across an SRAM.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_tree.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
@@ -87,6 +88,8 @@ $(BUILD_DIR)/5_reroute.odb: $(STAMP_DIR)/reroute.sum
 	@grep -E '^STAGE' $(LOG_DIR)/reroute_parasitics.log
 	REROUTE_ROUND=1 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_1.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_1.log; false; }
 	@grep -E '^(STAGE|reroute:|clock_orphans:)' $(LOG_DIR)/reroute_1.log
+	REROUTE_ROUND=parasitics_2 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_parasitics_2.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_parasitics_2.log; false; }
+	@grep -E '^STAGE' $(LOG_DIR)/reroute_parasitics_2.log
 	REROUTE_ROUND=2 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_2.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_2.log; false; }
 	@grep -E '^(STAGE|reroute:)' $(LOG_DIR)/reroute_2.log
 
