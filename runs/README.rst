@@ -1101,3 +1101,33 @@ flow unless a later row carries it.
      -
      - 5 to 25 each
      - 021-spread-and-routed-balance.rst
+   * - 109
+     - run 107's patch database through the reroute and finish stages (49b2a9e); reroute round 1 -0.879 ns before and -0.806 ns after its sizing, 928 nets changed, 4 nets over the antenna ratio, mended in round 2; full sign-off run (-j 8, 51 min): SIGNOFF FAIL; slack (setup -0.98685 ns, 149 endpoints; hold -0.005473 ns at mf_data[11]), routing (57 spacing faults of trunk nets against obstructions) and electrical (47 pins over the slew limit at ss, worst 2.299 ns; gen_bank[1] dout0[2] 27.97 fF) fail; antenna and clocks pass, with the rest; check_clocks skew 0.777 ns at ss (FAIL), 0.458 ns at tt and 0.302 ns at ff; check_rules rule 1 9,682 departures (FAIL), rules 2 and 3 pass
+     - -0.98685 (sign-off); -0.99 (final)
+     - -45.89 (sign-off)
+     - -0.005473 (sign-off)
+     -
+     - 0 (KLayout deck); 57 router spacing faults
+     -
+     - reroute 22, finish 7
+     - 022-reroute-and-later-stage-halos.rst
+   * - 110
+     - trial (copy): trunk nets without a wire routed first and alone on run 107's ECO database, every other net held fixed: 49,229 violations after pass 0; 34,879 with 4,126 nets near the trunk guides taken off; 20,005 with the trunk halos off as well, then a segmentation fault in the router's write-back; not taken
+     -
+     -
+     -
+     -
+     - 20,005 to 49,229 router violations (pass 0)
+     -
+     -
+     - 022-reroute-and-later-stage-halos.rst
+   * - 111
+     - run 107's route database through the ECO and patch stages (859e217): ECO with the trunk halos lifted, 0 router violations; patch round 2 -1.783 ns before and -1.002 ns after its repair; stopped before the reroute stage, databases not kept
+     - -1.002 (patch stage, after repair, new nets unannotated)
+     -
+     -
+     -
+     - 0 (ECO stage)
+     -
+     - ECO 9
+     - 022-reroute-and-later-stage-halos.rst
