@@ -7,7 +7,7 @@ if {[info exists ::env(MUD_RUN_DIR)]} {
 }
 file mkdir $report_dir
 
-read_db $build_dir/5_reroute.odb
+read_db $build_dir/5_electrical.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set block [ord::get_db_block]

@@ -7,7 +7,8 @@
 # repairs timing once more on extracted parasitics, in sessions of their own; the reroute stage, in
 # rounds of its own, tidies the clock leaves that the patch stage split, repairs slew, capacitance and setup
 # once more on the patch stage's parasitics and again on its first round's, and routes again the nets with
-# router faults, antennas or guides across an SRAM.
+# router faults, antennas or guides across an SRAM; the electrical stage mends, on the reroute stage's
+# parasitics, the nets still over the slew or a capacitance limit.
 
 INPUTS_cts := $(BUILD_DIR)/3_place.odb $(OPENROAD_SETUP) flow/cts.tcl flow/clock_tree.tcl flow/clock_rules.tcl \
     flow/rule_padding.tcl sdc/mud.sdc
@@ -21,9 +22,11 @@ INPUTS_patch := $(BUILD_DIR)/5_eco.odb $(OPENROAD_SETUP) flow/patch.tcl flow/rou
     flow/clock_split.tcl flow/routed_faults.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
 INPUTS_reroute := $(BUILD_DIR)/5_patch.odb $(OPENROAD_SETUP) flow/reroute.tcl flow/changed_nets.tcl \
     flow/routed_faults.tcl flow/clock_orphans.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
-INPUTS_finish := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/finish.tcl flow/clock_trunk.tcl sdc/mud.sdc
+INPUTS_electrical := $(BUILD_DIR)/5_reroute.odb $(OPENROAD_SETUP) flow/electrical.tcl flow/changed_nets.tcl \
+    flow/routed_faults.tcl flow/rule_padding.tcl flow/clock_trunk.tcl sdc/mud.sdc
+INPUTS_finish := $(BUILD_DIR)/5_electrical.odb $(OPENROAD_SETUP) flow/finish.tcl flow/clock_trunk.tcl sdc/mud.sdc
 
-.PHONY: cts grt route eco patch reroute finish
+.PHONY: cts grt route eco patch reroute electrical finish
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -31,6 +34,7 @@ route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 patch: $(BUILD_DIR)/5_patch.odb
 reroute: $(BUILD_DIR)/5_reroute.odb
+electrical: $(BUILD_DIR)/5_electrical.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 $(STAMP_DIR)/cts.sum: $(BUILD_DIR)/3_place.odb
@@ -39,7 +43,8 @@ $(STAMP_DIR)/route.sum: $(BUILD_DIR)/5_1_grt.odb
 $(STAMP_DIR)/eco.sum: $(BUILD_DIR)/5_route.odb
 $(STAMP_DIR)/patch.sum: $(BUILD_DIR)/5_eco.odb
 $(STAMP_DIR)/reroute.sum: $(BUILD_DIR)/5_patch.odb
-$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_reroute.odb
+$(STAMP_DIR)/electrical.sum: $(BUILD_DIR)/5_reroute.odb
+$(STAMP_DIR)/finish.sum: $(BUILD_DIR)/5_electrical.odb
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; false; }
@@ -92,6 +97,12 @@ $(BUILD_DIR)/5_reroute.odb: $(STAMP_DIR)/reroute.sum
 	@grep -E '^STAGE' $(LOG_DIR)/reroute_parasitics_2.log
 	REROUTE_ROUND=2 $(OPENROAD) flow/reroute.tcl > $(LOG_DIR)/reroute_2.log 2>&1 || { tail -20 $(LOG_DIR)/reroute_2.log; false; }
 	@grep -E '^(STAGE|reroute:)' $(LOG_DIR)/reroute_2.log
+
+$(BUILD_DIR)/5_electrical.odb: $(STAMP_DIR)/electrical.sum
+	ELECTRICAL_ROUND=parasitics $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/electrical_parasitics.log; false; }
+	@grep -E '^STAGE' $(LOG_DIR)/electrical_parasitics.log
+	ELECTRICAL_ROUND=repair $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical.log 2>&1 || { tail -20 $(LOG_DIR)/electrical.log; false; }
+	@grep -E '^(STAGE|electrical:)' $(LOG_DIR)/electrical.log
 
 FINAL_SPEFS := $(BUILD_DIR)/6_final_ss_100C_1v60.spef $(BUILD_DIR)/6_final_tt_025C_1v80.spef $(BUILD_DIR)/6_final_ff_n40C_1v95.spef
 

@@ -1,0 +1,209 @@
+source [file join [file dirname [info script]] open.tcl]
+set_thread_count 8
+# A trial run keeps its databases and reports in a folder of its own.
+if {[info exists ::env(MUD_RUN_DIR)]} {
+    set build_dir [file normalize $::env(MUD_RUN_DIR)]
+    set report_dir $build_dir/reports
+}
+file mkdir $report_dir
+
+# ELECTRICAL STAGE
+# The last ECO on the routed database, in two sessions:
+# - ELECTRICAL_ROUND=parasitics extracts the reroute stage's database.
+# - ELECTRICAL_ROUND=repair reads those parasitics and mends every signal net with a pin over the slew limit
+#   or a capacitance limit at some corner. The repair of the earlier stages estimates the wire from the
+#   placement and finds these nets fast enough: the nets left are long routed wires behind strong buffers
+#   (buf_16 and clkbuf_16 driving 2.4 to 2.7 mm to two to twelve loads reached 1.0 to 1.8 ns at ss) and
+#   weak gates on short wires just over the limit. A net with 300 um or more of routed wire gets a buf_8
+#   at the point of its wire that lies about as far from the driver as from its farthest load, and the
+#   driver moves onto a new net into that buffer; the driver of a shorter net takes the next larger drive
+#   strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
+#   reroute stage's second round. The changed nets are routed again, and the stage writes 5_electrical.odb.
+#   With no net over a limit and none over the antenna ratio it writes its input unchanged.
+set round [expr {[info exists ::env(ELECTRICAL_ROUND)] ? $::env(ELECTRICAL_ROUND) : "repair"}]
+if {$round ni {parasitics repair}} {
+    error "electrical: ELECTRICAL_ROUND must be parasitics or repair, not $round"
+}
+read_db $build_dir/5_reroute.odb
+# Extraction drops the router's patches, so this session writes the parasitics only, never the database.
+if {$round eq "parasitics"} {
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $build_dir/5_reroute_$corner.spef
+    }
+    stage_done electrical_parasitics
+    exit
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc electrical_note {message} {
+    puts "electrical: [expr {[clock seconds] - $::stage_start}] s: $message"
+}
+source [file join $root flow routed_faults.tcl]
+source [file join $root flow changed_nets.tcl]
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_flow_sdc
+set_flow_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source [file join $root flow rule_padding.tcl]
+source [file join $root flow clock_trunk.tcl]
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_reroute_$corner.spef
+}
+set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
+set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/electrical_slew]
+set heavy_nets [nets_over_cap_limit $corners $report_dir/electrical_cap]
+electrical_note [format "setup slack %.3f ns, hold slack %.3f ns, %d nets over the slew limit of %s ns and %d over a\
+    capacitance limit on the reroute stage's parasitics" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $slow_nets] $slew_limit [dict size $heavy_nets]]
+set antenna_before [check_antennas -report_file $report_dir/electrical_antennas_before.txt]
+electrical_note "$antenna_before nets over the antenna ratio before"
+if {[dict size $slow_nets] + [dict size $heavy_nets] + $antenna_before == 0} {
+    electrical_note "nothing to mend: the input is written unchanged"
+    write_db $build_dir/5_electrical.odb
+    stage_done electrical
+    exit
+}
+
+# The timer's names escape no brackets; the database's do, so the nets are taken by their database names.
+set names {}
+foreach sta_net [concat [dict values $slow_nets] [dict values $heavy_nets]] {
+    lappend names [[sta::sta_to_db_net $sta_net] getName]
+}
+set names [lsort -unique $names]
+
+lift_trunk_halos $block
+set snapshot [layout_snapshot $block]
+global_route -start_incremental -allow_congestion -congestion_iterations 3
+if {$antenna_before > 0} {
+    set count [diodes_beside_violating_gates $block $report_dir/electrical_antennas_before.txt \
+        sky130_fd_sc_hd__diode_2 electrical_antenna_diode]
+    electrical_note "$count diodes beside the gates over the antenna ratio"
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The next larger drive strength of a cell's own function that the flow may use, or {}.
+proc larger_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} [$master getName] -> function strength]} {
+        return {}
+    }
+    foreach larger {2 3 4 6 8 12 16} {
+        if {$larger <= $strength || "${function}_$larger" in $::dont_use} {
+            continue
+        }
+        set candidate [[ord::get_db] findMaster ${function}_$larger]
+        if {$candidate ne "NULL"} {
+            return $candidate
+        }
+    }
+    return {}
+}
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set splits 0
+set sized 0
+set left {}
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "electrical: net $name is not in the database"
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    # Clock nets keep the tree's cells and layers, and a net driven by a port or an SRAM has no cell to size.
+    if {[$net getSigType] eq "CLOCK" || $driver eq {} || [[[$driver getInst] getMaster] isBlock]} {
+        lappend left $name
+        electrical_note "$name: left ([$net getSigType] net[expr {$driver eq {} ? ", driven by a port" : ""}])"
+        continue
+    }
+    lassign [centre [[$driver getInst] getBBox]] dx dy
+    set far {}
+    set far_distance -1
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            set point [centre [[$iterm getInst] getBBox]]
+        } else {
+            continue
+        }
+        set distance [expr {abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy)}]
+        if {$distance > $far_distance} {
+            set far $point
+            set far_distance $distance
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set point [centre [$bterm getBBox]]
+        set distance [expr {abs([lindex $point 0] - $dx) + abs([lindex $point 1] - $dy)}]
+        if {$distance > $far_distance} {
+            set far $point
+            set far_distance $distance
+        }
+    }
+    set wire [routed_wire_length $net]
+    if {$wire >= 300 * $dbu && $far ne {}} {
+        lassign [wire_midpoint $net [list $dx $dy] $far] x y
+        set buffer [odb::dbInst_create $block $split_master electrical_split_$splits]
+        set inner [odb::dbNet_create $block electrical_split_net_$splits]
+        if {$buffer eq "NULL" || $inner eq "NULL"} {
+            error "electrical: electrical_split_$splits or its net exists already"
+        }
+        # The net keeps its name, its loads and any port; the driver moves to a new net into the buffer.
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        electrical_note "$name: buffer electrical_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on\
+            [expr {$wire / $dbu}] um of wire from [[$driver getInst] getName], farthest load\
+            [expr {$far_distance / $dbu}] um away"
+        incr splits
+        continue
+    }
+    set inst [$driver getInst]
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq {}} {
+        lappend left $name
+        electrical_note "$name: left ([[$inst getMaster] getName] has no larger drive strength)"
+        continue
+    }
+    electrical_note "$name: [$inst getName] from [[$inst getMaster] getName] to [$larger getName]\
+        ([expr {$wire / $dbu}] um of wire)"
+    $inst swapMaster $larger
+    incr sized
+}
+electrical_note "[llength $names] nets: $splits split, $sized drivers sized up, [llength $left] left: $left"
+
+detailed_placement
+check_placement -verbose
+set touched [drop_changed_wires $block $snapshot]
+global_route -end_incremental -allow_congestion -congestion_iterations 3
+global_connect
+electrical_note "$touched nets changed"
+set across [nets_across_macros $block]
+set still [route_nets_again $block $across $report_dir/electrical_congestion.rpt]
+electrical_note "[llength $across] nets with guides across an SRAM routed again, [llength $still] still across: $still"
+if {[llength $still] > 0} {
+    error "electrical: nets still across an SRAM after the partial global route: $still"
+}
+stage_done electrical_global
+
+lay_trunk_halos $block
+set_thread_count 12
+detailed_route -output_drc $report_dir/electrical_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count 8
+lassign [router_report_nets $report_dir/electrical_drc.rpt] violations violation_nets
+set antennas [check_antennas -report_file $report_dir/electrical_antennas.txt]
+electrical_note "$violations router violations on [llength $violation_nets] nets ($violation_nets) and $antennas nets\
+    over the antenna ratio after"
+global_connect
+write_db $build_dir/5_electrical.odb
+stage_done electrical
