@@ -18,8 +18,9 @@ file mkdir $report_dir
 #   at the point of its wire that lies about as far from the driver as from its farthest load, and the
 #   driver moves onto a new net into that buffer; the driver of a shorter net takes the next larger drive
 #   strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
-#   reroute stage's second round. The changed nets are routed again, and the stage writes 5_electrical.odb.
-#   With no net over a limit and none over the antenna ratio it writes its input unchanged.
+#   reroute stage's second round. Setup is repaired by sizing only and hold as in the reroute stage, on
+#   the same parasitics. The changed nets are routed again, and the stage writes 5_electrical.odb. With no
+#   net over a limit, none over the antenna ratio and no setup or hold miss it writes its input unchanged.
 set round [expr {[info exists ::env(ELECTRICAL_ROUND)] ? $::env(ELECTRICAL_ROUND) : "repair"}]
 if {$round ni {parasitics repair}} {
     error "electrical: ELECTRICAL_ROUND must be parasitics or repair, not $round"
@@ -56,12 +57,14 @@ foreach corner $corners {
 set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
 set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/electrical_slew]
 set heavy_nets [nets_over_cap_limit $corners $report_dir/electrical_cap]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 electrical_note [format "setup slack %.3f ns, hold slack %.3f ns, %d nets over the slew limit of %s ns and %d over a\
-    capacitance limit on the reroute stage's parasitics" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $slow_nets] $slew_limit [dict size $heavy_nets]]
+    capacitance limit on the reroute stage's parasitics" $setup_slack $hold_slack [dict size $slow_nets] $slew_limit \
+    [dict size $heavy_nets]]
 set antenna_before [check_antennas -report_file $report_dir/electrical_antennas_before.txt]
 electrical_note "$antenna_before nets over the antenna ratio before"
-if {[dict size $slow_nets] + [dict size $heavy_nets] + $antenna_before == 0} {
+if {[dict size $slow_nets] + [dict size $heavy_nets] + $antenna_before == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     electrical_note "nothing to mend: the input is written unchanged"
     write_db $build_dir/5_electrical.odb
     stage_done electrical
@@ -181,6 +184,14 @@ foreach name $names {
     incr sized
 }
 electrical_note "[llength $names] nets: $splits split, $sized drivers sized up, [llength $left] left: $left"
+
+# SETUP AND HOLD
+# Sizing only for setup, as in the reroute stage: a new buffer's net would have no parasitics here.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+repair_timing -setup -setup_margin 0.06 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02
+electrical_note [format "setup slack %.3f ns, hold slack %.3f ns after the repair, changed nets without parasitics" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 detailed_placement
 check_placement -verbose

@@ -84,13 +84,22 @@ if {$round == 2} {
     # its own wire estimate, which saw no need on most of them: 44 pins stayed over 0.75 ns at ss at the same
     # slews before and after it (run 63; worst 1.03 ns on a 13-diode test-mode net driven by a buf_16). With
     # a 30% margin for every net it resized 4,150 cells and changed 18,348 nets (run 64, stopped). Here only
-    # the nets still over the SDC's limit at some corner are repaired again, each with that margin.
+    # the nets still over the SDC's limit at some corner are repaired again, each with that margin. A clock
+    # net keeps the tree's cells and layers: the net repair puts signal buffers into it, and two buf_6 on
+    # the trunk net clk_trunk1_307_net delayed the subtree behind it by about 1.2 ns (run 112).
     set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
     set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/patch_2_slew macro_pins]
+    set clock_slow {}
     foreach name [lsort [dict keys $slow_nets]] {
-        rsz::repair_net_cmd [dict get $slow_nets $name] 0 30 0
+        set sta_net [dict get $slow_nets $name]
+        if {[[sta::sta_to_db_net $sta_net] getSigType] eq "CLOCK"} {
+            lappend clock_slow $name
+            continue
+        }
+        rsz::repair_net_cmd $sta_net 0 30 0
     }
-    patch_note "[dict size $slow_nets] nets over the slew limit of $slew_limit ns repaired again with a 30% margin\
+    patch_note "[dict size $slow_nets] nets over the slew limit of $slew_limit ns, [llength $clock_slow] of them clock\
+        nets left to the clock tree stage ($clock_slow), the rest repaired again with a 30% margin\
         ($macro_pins SRAM pin reports under it left): [lsort [dict keys $slow_nets]]"
     repair_timing -setup -setup_margin 0.02 -skip_buffering
     repair_timing -hold -hold_margin 0.02
