@@ -8,9 +8,9 @@ if {[info exists ::env(MUD_RUN_DIR)]} {
 file mkdir $report_dir
 
 # ELECTRICAL STAGE
-# The last ECO on the routed database, in two sessions:
+# The last ECO on the routed database, in sessions of their own:
 # - ELECTRICAL_ROUND=parasitics extracts the reroute stage's database.
-# - ELECTRICAL_ROUND=repair reads those parasitics and mends every signal net with a pin over the slew limit
+# - Round 1 reads those parasitics and mends every signal net with a pin over the slew limit
 #   or a capacitance limit at some corner. The repair of the earlier stages estimates the wire from the
 #   placement and finds these nets fast enough: the nets left are long routed wires behind strong buffers
 #   (buf_16 and clkbuf_16 driving 2.4 to 2.7 mm to two to twelve loads reached 1.0 to 1.8 ns at ss) and
@@ -19,13 +19,17 @@ file mkdir $report_dir
 #   driver moves onto a new net into that buffer; the driver of a shorter net takes the next larger drive
 #   strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
 #   reroute stage's second round. Setup is repaired by sizing only and hold as in the reroute stage, on
-#   the same parasitics. The changed nets are routed again, and the stage writes 5_electrical.odb. With no
-#   net over a limit, none over the antenna ratio and no setup or hold miss it writes its input unchanged.
-set round [expr {[info exists ::env(ELECTRICAL_ROUND)] ? $::env(ELECTRICAL_ROUND) : "repair"}]
-if {$round ni {parasitics repair}} {
-    error "electrical: ELECTRICAL_ROUND must be parasitics or repair, not $round"
+#   the same parasitics. The changed nets are routed again. With no net over a limit, none over the antenna
+#   ratio and no setup or hold miss it writes its input unchanged.
+# - Round 2 mends what round 1's route left: a diode beside each gate over the antenna ratio, and the nets
+#   of the router's report routed again on their own, round the SRAMs (run 113: round 1's route took a split
+#   net straight across u_mf_buffer0 on met1). It writes 5_electrical.odb, or its input unchanged when
+#   round 1 left no router violation and no net over the antenna ratio.
+set round [expr {[info exists ::env(ELECTRICAL_ROUND)] ? $::env(ELECTRICAL_ROUND) : 1}]
+if {$round ni {parasitics 1 2}} {
+    error "electrical: ELECTRICAL_ROUND must be parasitics, 1 or 2, not $round"
 }
-read_db $build_dir/5_reroute.odb
+read_db $build_dir/[expr {$round == 2 ? "5_electrical_1.odb" : "5_reroute.odb"}]
 # Extraction drops the router's patches, so this session writes the parasitics only, never the database.
 if {$round eq "parasitics"} {
     define_process_corner -ext_model_index 0 X
@@ -40,10 +44,60 @@ if {$round eq "parasitics"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc electrical_note {message} {
-    puts "electrical: [expr {[clock seconds] - $::stage_start}] s: $message"
+    puts "electrical: round $::round: [expr {[clock seconds] - $::stage_start}] s: $message"
 }
 source [file join $root flow routed_faults.tcl]
 source [file join $root flow changed_nets.tcl]
+
+if {$round == 2} {
+    lassign [router_report_nets $report_dir/electrical_1_drc.rpt] violations report_nets
+    set antenna_before [check_antennas -report_file $report_dir/electrical_2_antennas_before.txt]
+    electrical_note "$violations router violations in electrical_1_drc.rpt on [llength $report_nets] nets\
+        ($report_nets), $antenna_before nets over the antenna ratio"
+    if {$violations + $antenna_before == 0} {
+        file copy -force $report_dir/electrical_1_drc.rpt $report_dir/electrical_2_drc.rpt
+        electrical_note "nothing to mend: the input is written unchanged"
+        write_db $build_dir/5_electrical.odb
+        stage_done electrical_2
+        exit
+    }
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    source [file join $root flow rule_padding.tcl]
+    source [file join $root flow clock_trunk.tcl]
+    lift_trunk_halos $block
+    set snapshot [layout_snapshot $block]
+    global_route -start_incremental -allow_congestion -congestion_iterations 3
+    if {$antenna_before > 0} {
+        set count [diodes_beside_violating_gates $block $report_dir/electrical_2_antennas_before.txt \
+            sky130_fd_sc_hd__diode_2 electrical_2_antenna_diode]
+        electrical_note "$count diodes beside the gates over the antenna ratio"
+    }
+    detailed_placement
+    check_placement -verbose
+    set touched [drop_changed_wires $block $snapshot]
+    global_route -end_incremental -allow_congestion -congestion_iterations 3
+    global_connect
+    set across [nets_across_macros $block]
+    set names [lsort -unique [concat $report_nets $across]]
+    set still [route_nets_again $block $names $report_dir/electrical_2_congestion.rpt]
+    electrical_note "$touched nets changed; [llength $names] nets routed again ($names), [llength $still] still with\
+        guides across an SRAM: $still"
+    if {[llength $still] > 0} {
+        error "electrical: nets still across an SRAM after the partial global route: $still"
+    }
+    lay_trunk_halos $block
+    set_thread_count 12
+    detailed_route -output_drc $report_dir/electrical_2_drc.rpt -droute_end_iter 64 -verbose 1
+    set_thread_count 8
+    lassign [router_report_nets $report_dir/electrical_2_drc.rpt] left left_nets
+    set antennas [check_antennas -report_file $report_dir/electrical_2_antennas.txt]
+    electrical_note "$left router violations on [llength $left_nets] nets ($left_nets) and $antennas nets over the\
+        antenna ratio after"
+    global_connect
+    write_db $build_dir/5_electrical.odb
+    stage_done electrical_2
+    exit
+}
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_flow_sdc
@@ -55,19 +109,20 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/5_reroute_$corner.spef
 }
 set slew_limit [sdc_slew_limit [file join $root sdc mud.sdc]]
-set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/electrical_slew]
-set heavy_nets [nets_over_cap_limit $corners $report_dir/electrical_cap]
+set slow_nets [nets_over_slew_limit $slew_limit $corners $report_dir/electrical_1_slew]
+set heavy_nets [nets_over_cap_limit $corners $report_dir/electrical_1_cap]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 electrical_note [format "setup slack %.3f ns, hold slack %.3f ns, %d nets over the slew limit of %s ns and %d over a\
     capacitance limit on the reroute stage's parasitics" $setup_slack $hold_slack [dict size $slow_nets] $slew_limit \
     [dict size $heavy_nets]]
-set antenna_before [check_antennas -report_file $report_dir/electrical_antennas_before.txt]
+set antenna_before [check_antennas -report_file $report_dir/electrical_1_antennas_before.txt]
 electrical_note "$antenna_before nets over the antenna ratio before"
 if {[dict size $slow_nets] + [dict size $heavy_nets] + $antenna_before == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    file copy -force $report_dir/reroute_2_drc.rpt $report_dir/electrical_1_drc.rpt
     electrical_note "nothing to mend: the input is written unchanged"
-    write_db $build_dir/5_electrical.odb
-    stage_done electrical
+    write_db $build_dir/5_electrical_1.odb
+    stage_done electrical_1
     exit
 }
 
@@ -82,8 +137,8 @@ lift_trunk_halos $block
 set snapshot [layout_snapshot $block]
 global_route -start_incremental -allow_congestion -congestion_iterations 3
 if {$antenna_before > 0} {
-    set count [diodes_beside_violating_gates $block $report_dir/electrical_antennas_before.txt \
-        sky130_fd_sc_hd__diode_2 electrical_antenna_diode]
+    set count [diodes_beside_violating_gates $block $report_dir/electrical_1_antennas_before.txt \
+        sky130_fd_sc_hd__diode_2 electrical_1_antenna_diode]
     electrical_note "$count diodes beside the gates over the antenna ratio"
 }
 
@@ -200,21 +255,21 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3
 global_connect
 electrical_note "$touched nets changed"
 set across [nets_across_macros $block]
-set still [route_nets_again $block $across $report_dir/electrical_congestion.rpt]
+set still [route_nets_again $block $across $report_dir/electrical_1_congestion.rpt]
 electrical_note "[llength $across] nets with guides across an SRAM routed again, [llength $still] still across: $still"
 if {[llength $still] > 0} {
     error "electrical: nets still across an SRAM after the partial global route: $still"
 }
-stage_done electrical_global
+stage_done electrical_1_global
 
 lay_trunk_halos $block
 set_thread_count 12
-detailed_route -output_drc $report_dir/electrical_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/electrical_1_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count 8
-lassign [router_report_nets $report_dir/electrical_drc.rpt] violations violation_nets
-set antennas [check_antennas -report_file $report_dir/electrical_antennas.txt]
+lassign [router_report_nets $report_dir/electrical_1_drc.rpt] violations violation_nets
+set antennas [check_antennas -report_file $report_dir/electrical_1_antennas.txt]
 electrical_note "$violations router violations on [llength $violation_nets] nets ($violation_nets) and $antennas nets\
     over the antenna ratio after"
 global_connect
-write_db $build_dir/5_electrical.odb
-stage_done electrical
+write_db $build_dir/5_electrical_1.odb
+stage_done electrical_1

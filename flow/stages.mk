@@ -101,8 +101,10 @@ $(BUILD_DIR)/5_reroute.odb: $(STAMP_DIR)/reroute.sum
 $(BUILD_DIR)/5_electrical.odb: $(STAMP_DIR)/electrical.sum
 	ELECTRICAL_ROUND=parasitics $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical_parasitics.log 2>&1 || { tail -20 $(LOG_DIR)/electrical_parasitics.log; false; }
 	@grep -E '^STAGE' $(LOG_DIR)/electrical_parasitics.log
-	ELECTRICAL_ROUND=repair $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical.log 2>&1 || { tail -20 $(LOG_DIR)/electrical.log; false; }
-	@grep -E '^(STAGE|electrical:)' $(LOG_DIR)/electrical.log
+	ELECTRICAL_ROUND=1 $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical_1.log 2>&1 || { tail -20 $(LOG_DIR)/electrical_1.log; false; }
+	@grep -E '^(STAGE|electrical:)' $(LOG_DIR)/electrical_1.log
+	ELECTRICAL_ROUND=2 $(OPENROAD) flow/electrical.tcl > $(LOG_DIR)/electrical_2.log 2>&1 || { tail -20 $(LOG_DIR)/electrical_2.log; false; }
+	@grep -E '^(STAGE|electrical:)' $(LOG_DIR)/electrical_2.log
 
 FINAL_SPEFS := $(BUILD_DIR)/6_final_ss_100C_1v60.spef $(BUILD_DIR)/6_final_tt_025C_1v80.spef $(BUILD_DIR)/6_final_ff_n40C_1v95.spef
 
