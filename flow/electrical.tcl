@@ -16,8 +16,8 @@ file mkdir $report_dir
 #   (buf_16 and clkbuf_16 driving 2.4 to 2.7 mm to two to twelve loads reached 1.0 to 1.8 ns at ss) and
 #   weak gates on short wires just over the limit. A net with 300 um or more of routed wire gets a buf_8
 #   at the point of its wire that lies about as far from the driver as from its farthest load, and the
-#   driver moves onto a new net into that buffer; the driver of a shorter net takes the next larger drive
-#   strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
+#   driver moves onto a new net into that buffer; from 1,500 um on, a second buffer goes between the first
+#   and that load. The driver of a shorter net takes the next larger drive strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
 #   reroute stage's second round. Setup is repaired by sizing only and hold as in the reroute stage, on
 #   the same parasitics. The changed nets are routed again. With no net over a limit, none over the antenna
 #   ratio and no setup or hold miss it writes its input unchanged.
@@ -207,23 +207,31 @@ foreach name $names {
     }
     set wire [routed_wire_length $net]
     if {$wire >= 300 * $dbu && $far ne {}} {
-        lassign [wire_midpoint $net [list $dx $dy] $far] x y
-        set buffer [odb::dbInst_create $block $split_master electrical_split_$splits]
-        set inner [odb::dbNet_create $block electrical_split_net_$splits]
-        if {$buffer eq "NULL" || $inner eq "NULL"} {
-            error "electrical: electrical_split_$splits or its net exists already"
+        # A wire of 1,500 um or more gets a second buffer, at the point of the wire between the first buffer and
+        # the farthest load: in run 113 the halves of 2.4 mm wires behind one buffer still read 0.77 and 0.86 ns.
+        set from [list $dx $dy]
+        set pieces [expr {$wire >= 1500 * $dbu ? 2 : 1}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lassign [wire_midpoint $net $from $far] x y
+            set buffer [odb::dbInst_create $block $split_master electrical_split_$splits]
+            set inner [odb::dbNet_create $block electrical_split_net_$splits]
+            if {$buffer eq "NULL" || $inner eq "NULL"} {
+                error "electrical: electrical_split_$splits or its net exists already"
+            }
+            # The net keeps its name, its loads and any port; its driver moves to a new net into the buffer.
+            $driver disconnect
+            $driver connect $inner
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            electrical_note "$name: buffer electrical_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on\
+                [expr {$wire / $dbu}] um of wire from [[$driver getInst] getName], farthest load\
+                [expr {$far_distance / $dbu}] um from the net's first driver"
+            set driver [$buffer findITerm X]
+            set from [list $x $y]
+            incr splits
         }
-        # The net keeps its name, its loads and any port; the driver moves to a new net into the buffer.
-        $driver disconnect
-        $driver connect $inner
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        electrical_note "$name: buffer electrical_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on\
-            [expr {$wire / $dbu}] um of wire from [[$driver getInst] getName], farthest load\
-            [expr {$far_distance / $dbu}] um away"
-        incr splits
         continue
     }
     set inst [$driver getInst]
