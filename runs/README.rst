@@ -1131,3 +1131,33 @@ flow unless a later row carries it.
      -
      - ECO 9
      - 022-reroute-and-later-stage-halos.rst
+   * - 112
+     - clean run of the whole flow at 92a4c1c on a new machine: read data registers on their SRAM pins (288), reroute stage with a second repair round on its first round's parasitics; placed -0.42 ns, tree stage -0.64 ns, route stage -1.497 ns (TNS -12.40 ns, 0 router violations); the patch stage's net repair put two buf_6 into clk_trunk1_307_net; final database (flow's report): -0.31 ns, TNS -3.84 ns, hold +0.02 ns, clk skew 1.772 ns, 32 pins over the slew limit, none over a capacitance limit; no sign-off run
+     - -0.31 (final, flow's report); -1.497 (route stage); -0.42 (placed)
+     - -3.84 (final); -12.40 (route stage)
+     - +0.02 (final)
+     - 0
+     - 0 (route, ECO, reroute stages)
+     -
+     - synthesis 3, floorplan 0.5, global placement 3, place 16, tree stage 19, global route 8, route 34, ECO 10, patch 22, reroute 24, finish 6
+     - 023-read-registers-and-electrical-stage.rst
+   * - 113
+     - run 112's reroute database through the electrical stage (round 1 at fa5830b, without setup sizing; round 2 at cc5a701) and the finish stage: 6 nets split; round 1 left 5 met1 shorts of net12609 across u_mf_buffer0, round 2 routed it again: 0 router violations, 0 nets over the antenna ratio; final (flow's report): -0.47 ns, clk skew 1.773 ns, 24 pins over the slew limit (worst 0.86 ns, from 1.80 ns)
+     - -0.47 (final, flow's report)
+     -
+     -
+     -
+     - 0 (electrical stage)
+     -
+     - electrical 2 + 16 + 7, finish 6
+     - 023-read-registers-and-electrical-stage.rst
+   * - 114
+     - run 112's ECO database through the patch (clock nets out of its net repair), reroute, electrical and finish stages at 3e81acd: electrical stage split 6 nets with 10 buffers; final database: clk skew 0.841 ns at ss; full sign-off run (-j 8, 51 min): SIGNOFF FAIL; slack (setup -0.46796 ns, 16 endpoints, TNS -2.088 ns) and electrical (4 pins over the slew limit at ss, 1.095 ns, all on clk_trunk1_307_net) fail; routing, antenna, clocks, DRC, LVS, IR, power (219.08 mW) and the rest pass; check_clocks skew 0.841 ns at ss (FAIL), 0.495 ns at tt and 0.306 ns at ff; check_rules rule 1 4,925 departures, all of layer (FAIL), rules 2 and 3 pass
+     - -0.46796 (sign-off); -0.47 (final, flow's report)
+     - -2.088 (sign-off)
+     - +0.020974 (sign-off)
+     -
+     - 0 (KLayout deck); 0 router violations
+     - 1,293,670
+     - patch 25, reroute 26, electrical 21, finish 8
+     - 023-read-registers-and-electrical-stage.rst

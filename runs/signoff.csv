@@ -1,15 +1,15 @@
 name,figure,value
 mud,bench_slot_cycles,8693
-mud,cell_area_um2,1.2168e+06
+mud,cell_area_um2,1.29367e+06
 mud,core_area_um2,9.45496e+06
 mud,die_area_um2,9.5882e+06
-mud,excepted_endpoints,425
+mud,excepted_endpoints,441
 mud,exceptions,14
-mud,hold_slack_ns,0.015509
+mud,hold_slack_ns,0.020974
 mud,max_delays_ns,17.207
 mud,period_ns,12.207
-mud,power_mw,216.112
-mud,setup_slack_ns,0.053319
-mud,synth_cells,125887
-mud,timed_endpoints,57438
-mud,wire_length_um,7.20463e+06
+mud,power_mw,219.083
+mud,setup_slack_ns,-0.467955
+mud,synth_cells,126464
+mud,timed_endpoints,61652
+mud,wire_length_um,7.81269e+06

@@ -9,90 +9,81 @@ sky130hd, 81.92 MHz, with eight 512x32 SRAMs in an L-shaped outline.
 
 ![placed layout](runs/layout.png)
 
-The picture shows run 107's patch stage (flow at 536ff04): cells (orange) and SRAMs (blue) in the L core.
+The picture shows run 114's final database (flow at 3e81acd): cells (orange) and SRAMs (blue) in the L core.
 
-**Status: not signed off.** The RTL changed after the freeze for two bench
-runs that failed: the pairing rule now uses 8-bit slot numbers and judges a
-newer field by the field behind it, and the status snapshot holds through a
-core reset (interface specification, Pairing and Registers). Every layout
-figure is therefore open again. Run 102 was the first layout of this RTL
-(record 019); record 020 traced its three route-stage misses to their causes,
-and record 021 gives the changes made for them. Run 106 took run 102's route
-database through to GDS and a full sign-off run; run 107 is the layout of the
-current flow and stopped in the reroute stage. The last full sign-off that
-passed its timing is still run 77, on the earlier RTL with the stock tree.
+**Status: not signed off.** Run 114 is the layout of the current RTL and
+flow: run 112 built it from an empty build at 92a4c1c through the ECO stage,
+and run 114 took that database through the patch, reroute, electrical and
+finish stages at 3e81acd (record 023). Its full sign-off run ends SIGNOFF
+FAIL on slack and electrical; the other 26 checks pass, routing, antenna,
+clocks, DRC and LVS among them. Each miss is a row of
+`signoff/pending`, with its figure.
 
-- **Pairing and the snapshot: mended and tested.** The bench run pairing
-  covers a broken field numbered ahead, 8 to 12 carrier-slots without fields,
-  slot numbers that jump by 8 to 15, and a stale field behind a newer one.
-  Besides the model's checks it counts the clean carrier-slots detected after
-  each disturbance. On the RTL before the change it detected 2 to 6 of 9
-  clean carrier-slots in the first case and none in the next two. The bench
-  run resets sweeps a core reset over the ring's status copy, and failed 150
-  of 320 resets before the snapshot change. All twelve bench runs pass, with
-  coverage at 99.6% of lines and 17 of 20 control mutants caught.
-- **Outline: frozen.** The floorplan sized the L from the netlist, and the
-  changed netlist (126,472 cells) widened the die to 3,792.24 um, over the
-  specification's area. It now keeps the frozen 3,790.40 x 2,529.60 um, at
-  45.00% utilization.
-- **Setup: the repair's buffers are spread.** In run 102 the place stage's
-  slew repair raised the cell area under the K-best logic at the south edge
-  from 35% to 65% of a 100 um bin, and the global route's detours there cost
-  2.7 ns after routing. The place stage now takes the repair's 13,741 buffers
-  off their sites and places the netlist again at density 0.40. Run 107: no
-  bin above 44%, a global route with no overflow, and -1.09 ns (TNS -72.8 ns)
-  after the detailed route, against run 102's -2.665 ns (TNS -369.5 ns). The
-  placed slack is worse (-0.98 ns against -0.13 ns), since the second
-  placement follows wirelength alone. After the patch stage's repair run 107
-  read -0.863 ns with its new nets unannotated (run 106: -0.061 ns).
-- **Clock skew: balanced again on extracted parasitics.** The ECO stage runs
-  the tree stage's balance again on the route stage's SPEF, with smaller
-  cells and pads. In run 107 the routed skew of 0.824 ns at ss came to
-  0.521 ns on the timer (440 pads, their short nets unannotated). No
-  extraction after it has been checked yet. Run 106, without this step,
-  ended at 1.036 ns at ss on its final database (FAIL).
-- **Rule 1: clock pads and buffers keep their pins apart.** Pads are now
-  clkbuf_8 and the balance stops buffers at clkbuf_8, whose pins stand three
-  met2 tracks apart; run 102's six departures were at clkbuf_2 pins two
-  tracks apart. check_rules measures every met3 and met4 shape of a trunk
-  net, with via pads and patches, and its bad case fails on a pad and a patch
-  at single spacing. Not yet checked on a database of the current flow.
-- **Run 107 stopped in the reroute stage.** The incremental global route of
-  the reroute stage's first round stopped twice on the same net
-  (GRT-0183, heap underflow during 3D maze routing, net19092, whose wire the
-  patch stage's route left with 19 violations against VDD and VSS). Not
-  mended.
-- **Run 106 (run 102's route database, flow at d109695 with the report fix
-  of 536ff04):** final database at -0.38 ns (TNS -3.21 ns), hold +0.02 ns,
-  clk skew 1.036 ns at ss, two nets over the antenna ratio after the reroute
-  stage. Its full sign-off run (51 min, -j 8) ends SIGNOFF FAIL: slack
-  (-0.382 ns at ss, 37 endpoints), routing (38 spacing faults of clk_level0
-  trunk nets against obstructions), antenna (2 nets), clocks (clock-pin slew
-  158.17 ps at tt, 2 pins) and electrical (304 pins over the slew limit at
-  ss) fail; the function, logic, DRC, LVS, power, IR, parasitics and
-  constraint checks pass. check_clocks: skew 1.036 ns at ss (FAIL), 0.536 ns at tt and 0.369 ns at ff (func) pass; check_rules:
-  rule 1 4,189 departures (FAIL), rules 2 and 3 pass. Each is a row of
-  `signoff/pending`. runs/signoff.csv still holds run 77's figures.
-- **Time on this machine (run 107):** place 22 min, tree stage 26 min,
-  global route 7 min, route stage 40 min, ECO 16 min, patch 26 min (run
-  106: ECO 35, patch 69, reroute 54, finish 6 min). The 5-hour budget is not shown for
-  one run of the current flow.
+- **Setup: the read data registers sit on their SRAM pins.** An SRAM drives
+  its read data after the falling edge, so the wire to the register behind
+  the pin has half a cycle. Placement now moves each of the 288 such
+  registers onto its pin, after the global placement and again after the
+  spread (floorplan notes, Macros). With them placed by wirelength, a
+  clean run of 859e217 missed by -1.0448 ns (139 endpoints) from factor bank
+  2's dout0[9] through 25 repeaters. Run 114 misses by -0.46796 ns at ss,
+  16 of 30,409 endpoints, TNS -2.088 ns; the eight worst paths of the
+  flow's report lie inside the K-best search, and the worst crosses net2251, 2,485 um of routed wire to loads 358 um from
+  its driver. Why the router takes that detour has not been read.
+- **Slew and capacitance: the electrical stage.** The earlier stages'
+  net repair estimates each wire from the placement and passed over long
+  detoured wires on extracted parasitics. The electrical stage, after the
+  reroute stage, splits each signal net still over the slew or a
+  capacitance limit on that stage's extracted parasitics at its routed
+  wire, sizes up the drivers of short ones and routes the changes again.
+  Run 114: no pin over a capacitance limit, and the only pins over the slew
+  limit are on the clock trunk net clk_trunk1_307_net (4 at ss, 1.095 ns;
+  2 at tt, 0.759 ns), which the stage leaves to the clock tree. The clean
+  run of 859e217 had 49 pins over at ss (2.332 ns) and factor bank 1's
+  dout0[2] at 28.06 fF.
+- **Clock nets stay out of the net repair.** The patch stage's net repair
+  had put two buf_6 into clk_trunk1_307_net (run 112, clk skew 1.772 ns on
+  the final database); it now leaves clock nets alone, as the reroute and
+  electrical stages do. check_clocks on run 114's final database: clk
+  at 2.764 to 3.605 ns at ss, skew 0.841 ns and insertion over the limits
+  of 0.6 and 3.5 ns (func and shift, FAIL); tt (0.495 ns) and ff
+  (0.306 ns) pass.
+  The latest sinks lie behind clk_trunk1_307_net, whose slew is over the
+  limit (above).
+- **Rule 1: layer departures of trunk nets routed again.** check_rules on
+  run 114's final database: rule 1 4,925 departures, all of layer (met1,
+  met2 and their vias of trunk nets that the ECO, patch, reroute and
+  electrical stages route again with every other net), none of spacing;
+  rules 2 and 3 pass. Routing the changed trunk nets first and alone in
+  the later stages failed as a trial (run 110, record 022).
+- **Pairing and the snapshot (RTL after the freeze): mended and tested.**
+  The pairing rule uses 8-bit slot numbers and judges a newer field by the
+  field behind it, and the status snapshot holds through a core reset
+  (interface specification, Pairing and Registers). The bench runs pairing
+  and resets cover them; all twelve bench runs pass, with coverage at 99.6%
+  of lines and 17 of 20 control mutants caught.
+- **Outline: frozen** at 3,790.40 x 2,529.60 um, 45.00% utilization.
+- **Time on this machine:** run 112: synthesis 3 min, floorplan and global
+  placement 4, place 16, tree stage 19, global route 8, route stage 34,
+  ECO 10; run 114: patch 25, reroute 26, electrical 21, finish 8; the
+  sign-off command 51 min at -j 8. A clean build to GDS takes about
+  2 h 55 min by these figures, within the 5-hour budget.
 
 Other items:
 
-- Scan: check_scan passes on run 82's global placement (9 chains, 13,969
-  flops). The check on a final database is open.
+- Scan: check_scan passes on run 114's final database (9 chains, 13,997
+  flops, a 15,021-cycle pattern intact through each).
 - Hand-off views (`make views`): LEF abstract, Liberty models per corner,
   each written in a session of its own, netlists, SPEF, SDC and pin table,
   with a check of the LEF's reserved met4 tracks and of the models' port
-  timing against the flat block. Both checks fail on their bad cases. On run
-  76's final database the LEF passes and the ss model misses corr_ready's
-  clock-to-output by 21.0 ps against 20 ps. Not run on the current flow.
+  timing against the flat block. Both checks fail on their bad cases. On
+  run 76's final database the LEF passed and the ss model missed
+  corr_ready's clock-to-output by 21.0 ps against 20 ps. On run 114's final
+  database `make views` was still running when this was written: open.
 - CI runs the flow through global placement, beside the function checks:
-  12.4 minutes on a clean clone at c481050, 26.3 minutes at aebf262 with a
-  detailed route beside it.
+  11.0 minutes on a clean clone at 3e81acd.
 - The LANES = 5 and 6 builds were measured with the bench run workload for
   the specification's cycle budget (9,114 and 7,761 cycles).
+- `runs/signoff.csv` holds run 114's sign-off record.
 
 Every open item is listed in `signoff/pending`.
 
@@ -108,34 +99,35 @@ current flow (records 017 and 018), 99 tree stage trials on its placement and
 100 a trunk-first route of its first global route (record 018), 102 to 105
 the first layout of the current RTL and trials on it (records 019 and 020),
 106 run 102's database taken to GDS and a full sign-off run, 107 the layout
-of the current flow and 108 its trials (record 021).
-A figure of run 77 stands for the stock-tree layout only, and is open for
-the current flow until it reaches sign-off.
+of the flow at 536ff04 and 108 its trials (record 021), 109 to 111 run 107
+taken further (record 022), and 112 to 114 the layout of the current flow
+(record 023).
+A figure of run 77 stands for the stock-tree layout only.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | carrier-slot period (bench_slot_cycles) | <= 9,000 cycles | 8,693 | bench workload at aebf262 |
-| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | current RTL: -0.382 ns, 37 endpoints (run 106, sign-off, missed); -1.09 ns at the route stage of the current flow (run 107); earlier RTL: +0.053 ns (run 77) | runs 77, 106, 107 |
+| core clock, routed and extracted (ss) | 12.207 ns, WNS >= 0 | current RTL and flow: -0.46796 ns, 16 of 30,409 endpoints, TNS -2.088 ns (run 114, sign-off, missed); a clean run of 859e217: -1.0448 ns, 139 endpoints; earlier RTL: +0.053 ns (run 77) | runs 77, 114 |
 | core clock, after the clock tree (ss, routed wire load) | 12.207 ns, WNS >= 0 | WNS -0.24 ns, TNS -0.64 ns (missed) | run 36 |
-| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.98 ns, TNS -461.68 ns with the repair buffers spread (run 107, missed); -0.13 ns, TNS -1.14 ns before (run 102) | runs 102, 107 |
-| hold, func mode (all corners) | >= 0 | +0.022 ns (run 106, sign-off); +0.016 ns (run 77, earlier RTL) | runs 77, 106 |
-| hold, shift mode | >= 0 | met at every corner (runs 77 and 106) | runs 77, 106 |
+| core clock, placed (ss) | WNS no worse than -0.61 ns | -0.42 ns, TNS -70.85 ns (run 112, met) | run 112 |
+| hold, func mode (all corners) | >= 0 | +0.021 ns (run 114, sign-off); +0.016 ns (run 77, earlier RTL) | runs 77, 114 |
+| hold, shift mode | >= 0 | met at every corner (runs 77 and 114) | runs 77, 114 |
 | utilization over the L core | 45% | 45.00% (44.96% for the earlier RTL) | run 102 |
 | synthesized cells | 252,000 (twice the planned 126,000) | 126,472 (125,895 for the earlier RTL, run 19) | run 102 |
 | die area, bounding box | 9,588,196 um² at most | 9,588,196 um² | frozen outline |
-| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 1.036 / 2.402 to 3.437 ns on run 106's final database (missed); 0.824 ns on run 107's route stage and 0.521 ns on the timer after its ECO balance (pad nets unannotated); 0.955 / 2.384 to 3.339 ns on run 102's route stage (skew missed; tt 0.565 ns and ff 0.383 ns pass); 0.814 / 2.446 to 3.260 ns on run 97's route stage at e548868 (skew missed; tt 0.426 / 1.799 ns and ff 0.283 / 1.200 ns pass); earlier tree 0.881 / 2.941 to 3.822 ns (run 88); final database open | runs 88, 97, 106, 107 (own check) |
-| clock-pin slew (tt) | 150 ps | 158.17 ps, 2 pins over (run 106, sign-off, missed); 142.84 ps with the stock tree (run 77) | runs 77, 106 |
-| global route overflow | 0 | 0 with the repair buffers spread (run 107); 312 after 50 rounds before (run 102) | runs 102, 107 |
-| pin slew (ss) | 0.75 ns | 304 pins over, worst 3.272 ns (run 106, sign-off, missed); 0 with the earlier RTL (run 77) | runs 77, 106 |
-| detailed route violations | 0 | 38 spacing faults of clk_level0 trunk nets against obstructions (run 106, sign-off, missed); 0 at run 107's route stage | runs 106, 107 |
-| antenna | 0 nets | 2 nets (run 106, sign-off, missed); 0 (run 77) | runs 77, 106 |
-| static IR drop | 3% per rail | 0.085% on each rail (runs 77 and 106) | runs 77, 106 |
-| manufacturability rules | 0 departures | run 106 (final database): rule 1 4,189 (6 spacing at clkbuf_2 pads, 4,183 layer on 50 trunk nets routed again after the route stage), rules 2 and 3 0 (missed); run 102 (route stage, pads and patches measured): rule 1 6 (pad via pads at 0.590 um), rules 2 and 3 0 (missed); run 97 (route stage at 05fc1e5): rule 1 3 (layer, one trunk net), rule 2 0, rule 3 0 (missed); at e548868 without the trunk halos: rule 1 378; run 81 (before the trunk-first route): rule 1 4,811, rule 3 4; final database open | runs 81, 97, 106 (own check) |
-| scan shift through all chains | pass | pass, 9 chains, 13,969 flops, on run 82's global placement and on run 76's final database (stock tree); final database of the current flow open | runs 76, 82 (own check) |
+| clock skew / insertion delay (clk, ss) | 0.6 / 3.5 ns | 0.841 / 2.764 to 3.605 ns on run 114's final database (missed; tt 0.495 ns and ff 0.306 ns pass); 1.772 ns on run 112's final database, with two buffers in a trunk net (flow's report) | runs 112, 114 (own check) |
+| clock-pin slew (tt) | 150 ps | within the limit (run 114, sign-off clocks pass); 158.17 ps, 2 pins over (run 106) | runs 106, 114 |
+| global route overflow | 0 | 0 (run 112) | run 112 |
+| pin slew (ss) | 0.75 ns | 4 pins over, worst 1.095 ns, all on the clock trunk net clk_trunk1_307_net (run 114, sign-off, missed); 49 pins, worst 2.332 ns, in a clean run of 859e217; 0 with the earlier RTL (run 77) | runs 77, 114 |
+| detailed route violations | 0 | 0 (run 114, sign-off) | run 114 |
+| antenna | 0 nets | 0 (run 114, sign-off) | run 114 |
+| static IR drop | 3% per rail | pass (run 114, sign-off); 0.085% on each rail (runs 77 and 106) | runs 77, 106, 114 |
+| manufacturability rules | 0 departures | run 114 (final database): rule 1 4,925, all of layer, rules 2 and 3 0 (missed); run 109: rule 1 9,682 | runs 109, 114 (own check) |
+| scan shift through all chains | pass | pass, 9 chains, 13,997 flops, on run 114's final database | run 114 (own check) |
 | bench, coverage, mutants | pass | pass: 12 bench runs, 99.6% of lines, 28 of 30 mutants and 17 of 20 in control logic | CI at aebf262 |
-| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass (runs 77 and 106) | runs 77, 106 |
-| DRC, LVS (sign-off) | pass | pass (runs 77 and 106) | runs 77, 106 |
-| routing (sign-off) | pass | run 106: 0 opens, 0 shorts, 38 spacing faults (fail); run 77: pass | runs 77, 106 |
+| sign-off logic checks on the routed netlist | pass | rtl, gatesim, equiv, structure, crossings pass (runs 77 and 114) | runs 77, 114 |
+| DRC, LVS (sign-off) | pass | pass (runs 77 and 114) | runs 77, 114 |
+| routing (sign-off) | pass | pass (run 114); run 109: 57 spacing faults | runs 109, 114 |
 
 The planned size is 126,000 cells, the count of the first synthesis at
 LANES = 4, the fewest lanes whose factor banks fit a 512-word SRAM, and the
