@@ -10,12 +10,10 @@ ports and the register map are in the interface specification, and the
 reasons for the layout are in the floorplan notes.
 
 Every figure below names the run that made it, as numbered in the run table.
-Runs 78 to 81 took the current flow from an empty build through the detailed
-route. The ECO, patch, reroute and finish stages have not run on that layout,
-so the current flow has no final database yet. The last full sign-off is run
-77, on run 76's layout with the stock clock tree, and its figures hold for
-that layout only. The final figures will come from a clean run of the whole
-flow and replace every entry marked open.
+The current flow's final database is run 114's, whose full sign-off run
+misses setup at ss by 0.468 ns and the slew limit on one clock trunk net
+(README, Status). Figures below that name an earlier run hold for that
+layout only.
 
 Outline and neighbour
 ---------------------
