@@ -175,5 +175,6 @@ sign-off command):
 - The model and four-state checks pass.
 - check_scan: 9 chains, 13,997 flops, a 15,021-cycle pattern intact
   through each (PASS).
-- ``make views`` was still running when this record was written; the
-  hand-off views of run 114 are open.
+- ``make views``: check_lef passes; check_liberty fails at every corner on
+  output timing at scan_out[7] (60.1 ps at ss, 34.2 ps at tt, 23.1 ps at
+  ff, against 20 ps); input timing matches. Both bad cases fail.

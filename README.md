@@ -76,9 +76,9 @@ Other items:
   each written in a session of its own, netlists, SPEF, SDC and pin table,
   with a check of the LEF's reserved met4 tracks and of the models' port
   timing against the flat block. Both checks fail on their bad cases. On
-  run 76's final database the LEF passed and the ss model missed
-  corr_ready's clock-to-output by 21.0 ps against 20 ps. On run 114's final
-  database `make views` was still running when this was written: open.
+  run 114's final database the LEF passes; the models' output timing
+  misses the flat block at scan_out[7] by 60.1 ps at ss, 34.2 ps at tt and
+  23.1 ps at ff against 20 ps (FAIL); input timing matches.
 - CI runs the flow through global placement, beside the function checks:
   11.0 minutes on a clean clone at 3e81acd.
 - The LANES = 5 and 6 builds were measured with the bench run workload for
