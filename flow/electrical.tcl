@@ -17,10 +17,12 @@ file mkdir $report_dir
 #   weak gates on short wires just over the limit. A net with 300 um or more of routed wire gets a buf_8
 #   at the point of its wire that lies about as far from the driver as from its farthest load, and the
 #   driver moves onto a new net into that buffer; from 1,500 um on, a second buffer goes between the first
-#   and that load. The driver of a shorter net takes the next larger drive strength of its own function. A gate still over the antenna ratio gets a diode beside it, as in the
-#   reroute stage's second round. Setup is repaired by sizing only and hold as in the reroute stage, on
-#   the same parasitics. The changed nets are routed again. With no net over a limit, none over the antenna
-#   ratio and no setup or hold miss it writes its input unchanged.
+#   and that load. A detoured wire gets its buffers on the straight way from the driver to that load. The
+#   driver of a shorter net takes the next larger drive strength of its own function. A gate still over the
+#   antenna ratio gets a diode beside it, as in the reroute stage's second round. Setup is repaired by
+#   sizing only and hold as in the reroute stage, on the same parasitics. The changed nets are routed
+#   again. With no net over a limit, none over the antenna ratio and no setup or hold miss it writes its
+#   input unchanged.
 # - Round 2 mends what round 1's route left: a diode beside each gate over the antenna ratio, and the nets
 #   of the router's report routed again on their own, round the SRAMs (run 113: round 1's route took a split
 #   net straight across u_mf_buffer0 on met1). It writes 5_electrical.odb, or its input unchanged when
@@ -165,10 +167,22 @@ set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set splits 0
 set sized 0
 set left {}
+set trunk_again {}
+lassign [clock_network $block {clk ring_clk}] clock_nets trunk_nets
+set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "electrical: net $name is not in the database"
+    }
+    # A trunk net over the limit has lost its met3 and met4 wire to a later stage's route with every other
+    # net (run 114: clk_trunk1_307_net, a clkbuf_16 to three inverters up to 1.8 mm away, with 515 um of met1
+    # and 357 um of met2 after the patch stage gave it an antenna diode, 1.095 ns at ss). It keeps its cells
+    # and is routed again on its own on the clock layers, after the other changed nets (below).
+    if {[$net getSigType] eq "CLOCK" && $name in $trunk_names} {
+        lappend trunk_again $name
+        electrical_note "$name: trunk net, routed again on its own on [join $clock_layers { and }]"
+        continue
     }
     set driver {}
     foreach iterm [$net getITerms] {
@@ -209,10 +223,25 @@ foreach name $names {
     if {$wire >= 300 * $dbu && $far ne {}} {
         # A wire of 1,500 um or more gets a second buffer, at the point of the wire between the first buffer and
         # the farthest load: in run 113 the halves of 2.4 mm wires behind one buffer still read 0.77 and 0.86 ns.
+        # A detoured wire, longer than twice the way to the farthest load and 300 um more, gets its buffers
+        # on the straight way there instead, as many as that way needs: run 114 put the buffers of four such
+        # nets (2.4 to 2.7 mm of wire round u_mf_buffer0 to loads 358 to 681 um away) at the middle of the
+        # detour, about 700 um north of driver and loads, and the worst setup path ran up and back through two.
         set from [list $dx $dy]
-        set pieces [expr {$wire >= 1500 * $dbu ? 2 : 1}]
+        # A net whose pins lie on both sides of an SRAM goes round it and keeps the split on its wire.
+        set detour [expr {$wire > 2 * $far_distance + 300 * $dbu && ![pins_span_macro $net]}]
+        set span [expr {$detour ? $far_distance : $wire}]
+        set pieces [expr {$span >= 1500 * $dbu ? 2 : 1}]
         for {set piece 0} {$piece < $pieces} {incr piece} {
-            lassign [wire_midpoint $net $from $far] x y
+            if {$detour} {
+                lassign $from fx fy
+                lassign $far tx ty
+                set share [expr {1.0 / ($pieces - $piece + 1)}]
+                set x [expr {round($fx + ($tx - $fx) * $share)}]
+                set y [expr {round($fy + ($ty - $fy) * $share)}]
+            } else {
+                lassign [wire_midpoint $net $from $far] x y
+            }
             set buffer [odb::dbInst_create $block $split_master electrical_split_$splits]
             set inner [odb::dbNet_create $block electrical_split_net_$splits]
             if {$buffer eq "NULL" || $inner eq "NULL"} {
@@ -226,8 +255,8 @@ foreach name $names {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             electrical_note "$name: buffer electrical_split_$splits at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um on\
-                [expr {$wire / $dbu}] um of wire from [[$driver getInst] getName], farthest load\
-                [expr {$far_distance / $dbu}] um from the net's first driver"
+                [expr {$wire / $dbu}] um of [expr {$detour ? "detoured " : ""}]wire from [[$driver getInst] getName],\
+                farthest load [expr {$far_distance / $dbu}] um from the net's first driver"
             set driver [$buffer findITerm X]
             set from [list $x $y]
             incr splits
@@ -246,7 +275,8 @@ foreach name $names {
     $inst swapMaster $larger
     incr sized
 }
-electrical_note "[llength $names] nets: $splits split, $sized drivers sized up, [llength $left] left: $left"
+electrical_note "[llength $names] nets: $splits split, $sized drivers sized up, [llength $trunk_again] trunk nets to\
+    route again, [llength $left] left: $left"
 
 # SETUP AND HOLD
 # Sizing only for setup, as in the reroute stage: a new buffer's net would have no parasitics here.
@@ -267,6 +297,24 @@ set still [route_nets_again $block $across $report_dir/electrical_1_congestion.r
 electrical_note "[llength $across] nets with guides across an SRAM routed again, [llength $still] still across: $still"
 if {[llength $still] > 0} {
     error "electrical: nets still across an SRAM after the partial global route: $still"
+}
+# The trunk nets over the limit get guides on the clock layers only; the detailed route below then takes
+# them down to their pins by via stacks (a trial on run 114's electrical database: clk_trunk1_307_net with
+# 1,861 of its 2,037 um on met3 and met4, 0 router violations, 0.29 ns at ss at each load).
+if {[llength $trunk_again] > 0} {
+    foreach name $trunk_again {
+        [$block findNet $name] clearGuides
+    }
+    set_routing_layers -signal [join $clock_layers -] -clock [join $clock_layers -]
+    route_nets_again $block $trunk_again $report_dir/electrical_1_trunk_congestion.rpt
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach name $trunk_again {
+        set layers [dict create]
+        foreach guide [[$block findNet $name] getGuides] {
+            dict incr layers [[$guide getLayer] getName]
+        }
+        electrical_note "$name: guides by layer: $layers"
+    }
 }
 stage_done electrical_1_global
 
