@@ -299,8 +299,9 @@ if {[llength $still] > 0} {
     error "electrical: nets still across an SRAM after the partial global route: $still"
 }
 # The trunk nets over the limit get guides on the clock layers only; the detailed route below then takes
-# them down to their pins by via stacks (a trial on run 114's electrical database: clk_trunk1_307_net with
-# 1,861 of its 2,037 um on met3 and met4, 0 router violations, 0.29 ns at ss at each load).
+# them down to their pins by via stacks. Run 116: clk_trunk1_307_net with 1,875 of its 2,084 um on met3 and
+# met4 and 0 router violations, but still 0.81 ns at ss at its far load (from 1.095 ns): its clkbuf_16
+# drives about 0.48 pF, which the layers do not change.
 if {[llength $trunk_again] > 0} {
     foreach name $trunk_again {
         [$block findNet $name] clearGuides
