@@ -10,9 +10,9 @@ ports and the register map are in the interface specification, and the
 reasons for the layout are in the floorplan notes.
 
 Every figure below names the run that made it, as numbered in the run table.
-The current flow's final database is run 114's, whose full sign-off run
-misses setup at ss by 0.468 ns and the slew limit on one clock trunk net
-(README, Status). Figures below that name an earlier run hold for that
+The current flow's final database is run 116's, whose full sign-off run
+ends SIGNOFF OPEN: it misses setup at ss by 0.082 ns and the slew limit at
+ss on one clock trunk net, each open in the pending list (README, Status). Figures below that name an earlier run hold for that
 layout only.
 
 Outline and neighbour
@@ -173,27 +173,22 @@ mean of it (Port timing). The targets are an insertion delay of at most
 under 150 ps at tt.
 
 The insertion delays below run from the pin to the clock pins of registers
-and SRAMs, in func mode. They were measured on run 97's route stage (flow at
-e548868) with its extracted parasitics. The skew misses its target at ss,
-and the figures of the final database are open.
+and SRAMs, on run 116's final database (flow at fd01893) with its extracted
+parasitics, func and shift mode alike (the project's clock check). The skew
+and the insertion delay of clk miss their targets at ss.
 
 =============  ==================  =========  =======================  =========
 corner         clk insertion (ns)  skew (ns)  ring_clk insertion (ns)  skew (ns)
 =============  ==================  =========  =======================  =========
-ss_100C_1v60   2.446 to 3.260      0.814      1.742 to 2.039           0.297
-tt_025C_1v80   1.372 to 1.799      0.426      0.970 to 1.124           0.154
-ff_n40C_1v95   0.917 to 1.200      0.283      0.641 to 0.742           0.101
+ss_100C_1v60   2.764 to 3.549      0.784      1.690 to 2.005           0.315
+tt_025C_1v80   1.567 to 1.952      0.385      0.939 to 1.106           0.167
+ff_n40C_1v95   1.049 to 1.282      0.233      0.621 to 0.732           0.111
 =============  ==================  =========  =======================  =========
 
-The earlier tree measured 2.941 to 3.822 ns and 0.881 ns at ss (run 88). The
-figures that run 81 gave (2.027 to 2.443 ns at ss) left out the tree's wire
-and are withdrawn. The clk tree reaches 13,722 clock pins (16 of them on
-the SRAMs) and the ring_clk tree 263.
-
-The stages after the detailed route add and resize cells, so the final
-database's figures, in both modes, are open. The last final database (run 76)
-carried the stock tree, at 4.058 to 5.011 ns and 0.953 ns of skew at ss,
-which the flow no longer builds.
+The clk tree reaches 13,750 clock pins (16 of them on the SRAMs) and the
+ring_clk tree 263. The latest clk pins at ss lie behind trunk arms such as
+clk_trunk1_307_net, a clkbuf_16 driving about 0.48 pF of 2 mm of wire with
+no repeater, whose far end is over the slew limit at ss (0.8188 ns).
 
 Resets
 ------
@@ -257,8 +252,8 @@ as reference the register whose arrival lies nearest the mean over all
 corners. Before the tree (as in placement) the reference is the ideal edge at
 the pin. When the chip times these ports it must therefore add the block's
 mean insertion delay to its own clock arrival at the clk or ring_clk pin. The
-mean arrival of the final database is open at every corner. Until it is
-measured, the ranges of run 97's route stage (Clocks) are the best figures.
+mean arrival of run 116's final database has not been computed; its ranges
+(Clocks) bound it at every corner.
 
 Function mode (sign-off configuration and constraints):
 
@@ -328,10 +323,10 @@ Both modes share these conditions:
 
 Run 77, on run 76's layout with the stock tree, met every budget, with setup
 +0.053 ns at ss and hold +0.016 ns at ff in func mode and shift mode met at
-every corner. Its worst hold path started at a port (scan_in[2]). The current
-flow stood at -8.32 ns of setup at ss after run 97's detailed route, before
-the ECO stage that repairs it. Port timing of the current layout is
-open.
+every corner. Its worst hold path started at a port (scan_in[2]). Run 116's
+full sign-off run misses setup at ss by 0.082 ns (7 endpoints), its worst
+path inside the K-best search, and meets hold at every corner in both
+modes.
 
 Scan
 ----
@@ -590,8 +585,6 @@ Other estimates:
 * The SRAM LEF has no antenna data. The run-time copy gives each SRAM input a
   gate area of 0.06 um², so that the router's antenna repair covers those
   nets.
-* The clock figures of run 88 are those of the route stage's database, before
-  the ECO, patch, reroute and finish stages (Clocks).
 
 Not checked:
 

@@ -1161,3 +1161,23 @@ flow unless a later row carries it.
      - 1,293,670
      - patch 25, reroute 26, electrical 21, finish 8
      - 023-read-registers-and-electrical-stage.rst
+   * - 115
+     - full sign-off run on run 114's final database at c81337b, with the pending rows keyed mud:CHECK:ITEM: SIGNOFF OPEN, 27 passed (lock among them); slack and electrical open with run 114's figures
+     - -0.46796 (sign-off)
+     - -2.088 (sign-off)
+     - +0.020974 (sign-off)
+     -
+     -
+     - 1,293,670
+     - sign-off command 51
+     - 024-pending-keys-detour-splits-and-trunk-arm.rst
+   * - 116
+     - run 114's reroute database through the electrical stage at fd01893 (4 detoured nets split on the straight way, clk_trunk1_307_net routed again on its own on met3 and met4, 0 router violations) and the finish stage; full sign-off run: SIGNOFF OPEN, 26 passed; slack (setup -0.081642 ns, 7 endpoints, TNS -0.2226 ns) and electrical (4 pins over the slew limit at ss, 0.8188 ns, all on clk_trunk1_307_net) open; check_clocks skew 0.784 ns at ss (FAIL), tt and ff pass; check_rules rule 1 4,889 departures, all of layer (FAIL), rules 2 and 3 pass
+     - -0.081642 (sign-off); -0.08 (final, flow's report)
+     - -0.2226 (sign-off)
+     - +0.020974 (sign-off)
+     -
+     - 0 (KLayout deck); 0 router violations
+     - 1.2936e+06 (sign-off record)
+     - electrical 2.4 + 9.4 + 0.2, finish 6.2, sign-off command 54
+     - 024-pending-keys-detour-splits-and-trunk-arm.rst
