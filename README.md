@@ -76,7 +76,7 @@ Other items:
   misses the flat block at scan_out[7] by 60.1 ps at ss, 34.2 ps at tt and
   23.1 ps at ff against 20 ps (FAIL); input timing matches.
 - CI runs the flow through global placement, beside the function checks:
-  11.0 minutes on a clean clone at 3e81acd.
+  11.1 minutes on a clean clone at cfd1128.
 - The LANES = 5 and 6 builds were measured with the bench run workload for
   the specification's cycle budget (9,114 and 7,761 cycles).
 - `runs/signoff.csv` holds run 116's sign-off record.
